@@ -55,8 +55,11 @@ A core reset alone:
   and every lane;
 - holds ``fence_req_ready``, ``m_axi_rready``, ``m_axi_bready`` and every
   AXI4 valid low;
-- clears the released state of the fence, so that the whole address space
-  answers WAIT once the fence port is out of reset;
+- clears the released state of the fence, so that the region answers WAIT
+  once the fence port is out of reset (FENCE_BELOW and FENCE_ABOVE keep
+  their values);
+- drops a fence answer still in its pipeline: a query accepted one or two
+  cycles before the reset gets no answer;
 - leaves every register of the configuration domain as it is.
 
 The memory fabric's AXI4 port that serves ``m_axi_`` must be reset together
@@ -82,7 +85,7 @@ AXI4 master (south edge)
 
 One ID, in-order, 64-byte beats. The fields that never change are left out;
 the integration notes give their values (ID 0, SIZE 3'b110, BURST INCR, CACHE
-4'b0011, PROT 3'b000, all 64 write strobes set).
+4'b0011, PROT 3'b000, LOCK 0, QOS 0, REGION 0, all 64 write strobes set).
 
 ================ ===== ====== =====================================================
 port             dir   width  description
@@ -142,7 +145,11 @@ stands in cycle t. The answer for a leaf also covers its ancestors.
 
 The region of the answer is [base, base + 64 * 8^H), where base and H come
 from the running job's copies while a job is running, and otherwise from the
-copies that the configuration domain saved at the last accepted START.
+copies that the configuration domain saved at the last accepted START. A
+saved height outside 1 to 8 gives an empty region. Here a job is running
+while it checks its configuration and walks the tree. Once it stops issuing
+(error, ABORT or KEY_CLEAR) or completes, the region answers WAIT until it is
+released.
 
 ===================================== ===================================
 address                               verdict
@@ -163,7 +170,7 @@ OLD_TREE is set, the read of a claimed group is issued (``m_axi_arvalid``
 first high) no earlier than cycle c + 3 + FENCE_GUARD, which is FENCE_GUARD
 cycles after the first answer that reflects the claim. Claims run up to 16
 groups ahead of the reads, so throughput holds for FENCE_GUARD up to 1,500
-cycles at two lanes.
+cycles at two lanes, 1,000 at three and 2,047 at one.
 
 Obligation of the inline engine: an access answered OLD in cycle a, with its
 reads, ancestor updates and write responses, must be complete by cycle
@@ -349,14 +356,16 @@ issuing, waits for every outstanding read beat and write response, then ends
 the job with ERROR. The first cause is reported.
 
 Interrupts. IRQ_STATUS bits are set when DONE, ERROR or KEY_VALID rises, or
-when a command is rejected, and stay set until written with one.
+when a command is rejected, and stay set until written with one. An event
+that happens while the configuration domain is in reset sets no bit.
 ``irq`` is IRQ_STATUS AND IRQ_ENABLE reduced by OR, from a flop on cfg_clk.
 
 Throughput and latency
 ----------------------
 
 With LANES lanes the block hashes one node every 26 / LANES cycles, sustained
-under read latency up to 400 cycles, with FENCE_GUARD up to 1,500 and write
-back-pressure within the fabric's normal rate. A write stall of any length
+under read latency up to 400 cycles, with FENCE_GUARD up to the figures given
+under the fence port and write back-pressure within the fabric's normal
+rate. A write stall of any length
 stops the walk without loss: a leaf group is read only when write-back space
 is reserved for every parent line that it completes.

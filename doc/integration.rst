@@ -1,0 +1,150 @@
+Loddon-ITR integration notes
+============================
+
+The memory controller carries four ``loddon_itr`` instances, one per DDR5
+channel. Each instance has its own AXI4 port into its channel's memory fabric,
+its own fence port to that channel's inline integrity engine, its own key
+sideload port from the key manager, its own AXI4-Lite register window and its
+own ``irq``. These notes list what the controller's top level must provide.
+Ports and registers are specified in the Loddon-ITR interface note, and the
+design and its budgets in the Loddon-ITR specification.
+
+Placement
+---------
+
+- Place each instance at an x that is a multiple of 0.192 um.
+- Use orientation R0 or MY only. MY moves the fence and key pins to the east
+  edge, so it suits an instance that lies east of its inline engine.
+- Route the top level's cross-chip buses over the block on the reserved M7
+  tracks only. In block coordinates these are the tracks at
+  x = 0.016 + 0.192 m um (every third track of the 0.064 um grid, from
+  track 0). The block leaves them empty, and the placement rule above lines
+  them up with the top level's own in both orientations.
+- Connect power on M9, where the block has its supply pins. M8 and M9 carry
+  the block's straps.
+
+Clocks
+------
+
+- cfg_clk must be core_clk divided by two, with its rising edges aligned to
+  rising edges of core_clk, from the controller's clock unit.
+- The skew between the ``core_clk`` and ``cfg_clk`` ports of an instance must
+  be at most 20 ps at SS and at FF. The top level must check it at both
+  corners. The block's constraints take it as inter-clock uncertainty, and
+  the block balances its two trees against each other from the ports on.
+- In scan shift both clock ports run at 200 MHz from the tester.
+
+Resets
+------
+
+- ``core_rst_n`` must stay low for at least 8 core_clk cycles and
+  ``cfg_rst_n`` for at least 8 cfg_clk cycles. Either may be asserted and
+  released at any time, because both are synchronized inside.
+- The memory fabric's AXI4 port that serves ``m_axi_`` must be reset together
+  with ``core_rst_n``. A burst cut by a core reset is then dropped on both
+  sides, and the next job starts on a clean port.
+- The AXI4-Lite master should be reset with ``cfg_rst_n``, or it must accept
+  that a transaction in flight when the configuration reset begins gets no
+  response.
+
+Memory fabric port
+------------------
+
+The AXI4 port uses one ID and 64-byte beats. The fields that never change are
+left out of the port, and the fabric side must take these values.
+
+==================== ================= ============================================
+field                value             meaning
+==================== ================= ============================================
+ARID, AWID           0                 one ID
+RID, BID             not present       responses must return in issue order
+ARSIZE, AWSIZE       3'b110            64 bytes per beat
+ARBURST, AWBURST     2'b01             INCR
+ARCACHE, AWCACHE     4'b0011           normal, non-cacheable, bufferable
+ARPROT, AWPROT       3'b000            unprivileged, secure, data
+WSTRB                all 64 bits set   full lines only
+ARLOCK, AWLOCK       1'b0              normal access
+ARQOS, AWQOS         4'b0000
+ARREGION, AWREGION   4'b0000
+==================== ================= ============================================
+
+- ``m_axi_rready`` and ``m_axi_bready`` stay high whenever the core is out of
+  reset, so the fabric never needs to hold a response.
+- Bursts never cross a 512-byte boundary.
+- At two lanes a sustained rekey reads about 3.7 GB/s and writes about
+  0.5 GB/s. A zeroing job writes about 4.2 GB/s and reads nothing. Three
+  lanes take half as much again.
+
+Inline engine
+-------------
+
+The inline engine sits beside the west edge, because the fence port has only
+410 ps of the cycle outside the block.
+
+- FENCE_GUARD must be programmed to at least the engine's worst time, in
+  core_clk cycles, to complete an access answered OLD, its reads, ancestor
+  updates and write responses included. The exact rule is in the interface
+  note (Fence query port). The largest value that keeps full throughput is
+  derived in the specification (Fence, Guard and throughput).
+- A query accepted in the last two cycles before a core reset gets no answer.
+  The engine must treat a query without an answer as WAIT and ask again.
+
+Key manager
+-----------
+
+The key manager drives two 256-bit shares and ``key_valid``. It must hold
+``key_valid`` high and both shares stable from before software writes
+CTRL.KEY_LOAD until STATUS.KEY_BUSY or STATUS.KEY_VALID reads 1.
+
+Software sequences
+------------------
+
+A rekey runs as follows.
+
+#. Present the new key on the sideload port and write CTRL.KEY_LOAD. Wait for
+   STATUS.KEY_VALID (or IRQ KEY_DONE).
+#. Program REGION_BASE, TREE_HEIGHT, LEVEL_BASE[1] to LEVEL_BASE[H],
+   FENCE_BELOW, FENCE_ABOVE and FENCE_GUARD.
+#. Write MODE with ZERO clear. Set OLD_TREE only for the first rekey of a
+   region whose old tree is whole.
+#. Write CTRL.START and wait for STATUS.DONE (or IRQ DONE).
+#. Release the region as below.
+
+A hot-added region runs the same sequence with MODE.ZERO set. The engine then
+writes the zeroed leaves itself.
+
+The region answers WAIT after completion until it is released. The RELEASE
+sequence is:
+
+#. Read ROOT_LO and ROOT_HI.
+#. Install the new root in the inline engine as the region's root.
+#. Flush the inline engine's cached nodes of the region.
+#. Write CTRL.RELEASE. STATUS.RELEASED then reads 1 and the region answers NEW.
+
+After an error, an abort or a core reset, part of the region is already under
+the new key. Read ERROR_CODE, correct the cause and start again with OLD_TREE
+clear. The whole region answers WAIT until that job completes and is released.
+
+Test
+----
+
+- Raise ``scan_mode`` only after a core reset. The reset clears every lane and held state, so no key material is
+  shifted out.
+- ``scan_en`` and ``scan_mode`` must be low in functional use.
+
+Power
+-----
+
+The block keeps its static drop within 2% of the supply on each rail, at its
+M9 pins. The top level's grid drop to those pins adds to it, so the
+controller's budget must allow for both.
+
+Hand-off views
+--------------
+
+Each release of the block carries:
+
+- GDS, LEF abstract (with the reserved M7 tracks open) and netlist,
+- Liberty timing models at SS and FF,
+- SPEF and the SDC for each mode,
+- the reserved-track report from the routed database.

@@ -1,0 +1,700 @@
+Loddon-ITR specification
+========================
+
+Loddon-ITR rebuilds the Bonsai Merkle tree of one protected memory region,
+bottom-up, and returns its root digest. Software runs it after a warm reset
+with a new key and after a memory hot-add. While it runs, the inline integrity
+engine keeps serving traffic everywhere outside the part of the region being
+rebuilt. The memory controller carries four instances, one per DDR5 channel.
+
+The block is ``loddon_itr``, hardened flat in ASAP7 at 0.85 GHz. It holds
+about 50,000 placed standard cells and six SRAM macros. What is seen at its
+ports and registers is given in the Loddon-ITR interface note, and we do not
+repeat it here. Digests are bit-exact against the project's Python reference
+model.
+
+Units
+-----
+
+================== ======================= ==========================================================
+unit               module                  job
+================== ======================= ==========================================================
+hash unit          ``itr_hash_unit``       LANES hash lanes that take messages in turn
+hash lane          ``itr_hash_lane``       one Keccak-f[1600] state and its own held copy, one round per clock
+node loader        ``itr_node_loader``     reads a leaf line from read staging or a parent line from write-back, adds address and level, registers the 584-bit message
+level assembler    ``itr_level_assembler`` writes digests into the level buffers and gathers eight siblings into a parent line
+job controller     ``itr_job_ctrl``        START checks, tree walk, claims, write-back reservations, key load
+AXI4 master        ``itr_axi_master``      leaf-group reads, parent and zero writes, 512-bit data
+fence tracker      ``itr_fence_tracker``   answers one inline-engine query per cycle
+registers          ``itr_regs``            AXI4-Lite slave, commands and events, on cfg_clk
+================== ======================= ==========================================================
+
+``itr_core`` holds the job controller, loader, assembler, hash unit, AXI4
+master and the six SRAMs. The top level holds the core, the registers, the
+command receiver, the fence tracker and the two reset synchronizers. SRAMs,
+clock gates and reset synchronizers sit behind wrappers (``itr_sram_64x256``,
+``itr_sram_256x64``, ``itr_clock_gate``, ``itr_reset_sync``).
+
+The lane count LANES is the only parameter of the top level. It may be 1 to 3
+and is planned at 2. The ID register reports it to software and to the
+testbench. LANES is set from the trial synthesis and placement, to bring the
+placed cell count nearest 50,000. The placed count includes the clock tree and
+the hold buffers (about five on each SRAM input and about 0.3 per scan flop),
+so we estimate about 52,000 cells at two lanes and 65,000 at three.
+
+Hashing
+-------
+
+Every node digest is KMAC128 (NIST SP 800-185, SHA-3 Derived Functions,
+section 4) with the function name "KMAC", an empty customization string, a
+256-bit key and 64 bits of output. The message X of a node is 73 bytes.
+
+========== =========================================================
+bytes      content
+========== =========================================================
+0 to 7     node byte address, little-endian, bits 63:40 zero
+8          level, 0 for a leaf and H for the region's top node
+9 to 72    the 64-byte node line
+========== =========================================================
+
+A leaf line is read from memory, or is all zeros in a zeroing job. A parent
+line holds the eight child digests, child i in bytes 8i to 8i + 7, with digest
+bits 7:0 in the lowest byte. Node j of level k lies at LEVEL_BASE[k] + 64 j,
+leaves at REGION_BASE + 64 j, and its children are nodes 8j to 8j + 7 of
+level k - 1.
+
+X followed by right_encode(64) and the cSHAKE padding fits one 168-byte block,
+so each node costs exactly one permutation. The block that is XORed into
+bytes 0 to 167 of the state is:
+
+============ ====================================================
+bytes        content
+============ ====================================================
+0 to 72      X
+73, 74       0x40, 0x01 (right_encode(64))
+75           0x04 (cSHAKE suffix and the first padding bit)
+76 to 166    zero
+167          0x80
+============ ====================================================
+
+The two prefix blocks depend only on the key. B1 is
+bytepad(encode_string("KMAC") || encode_string(""), 168), which begins
+``01 A8 01 20 4B 4D 41 43 01 00`` and is zero after that. B2 is
+bytepad(encode_string(K), 168), which begins ``01 A8 02 01 00``, carries key
+bytes 0 to 31 in bytes 5 to 36, and is zero after that. The encodings are
+those of SP 800-185, section 2.3.
+
+We absorb the prefix once per key and hold the result. With f for
+Keccak-f[1600], the held state is S = f(f(B1) XOR B2), and the digest of a
+node is lane 0 of f(S XOR block), read little-endian so that state byte 0 is
+digest bits 7:0.
+
+Key entry and held state
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The key arrives as two 256-bit shares on the sideload port, as in the key
+sideload of OpenTitan KMAC (Hardware Interfaces). Both shares are registered
+at the port and combined on entry, so the key is key_share0 XOR key_share1
+with key byte 0 in bits 7:0.
+
+An accepted KEY_LOAD samples the combined key and runs the two prefix
+permutations on every lane at once, in about 50 core cycles. Each lane then
+writes S into its own held copy. One shared copy would send 1,600 nets across
+every lane boundary, so each lane keeps its own.
+
+No key material may stay in an idle lane, because the permutation is
+invertible and a lane state that is shifted out gives S.
+
+- A lane loads zeros into its state in the cycle its digest is taken, so a
+  finished node never stays in it.
+- KEY_CLEAR clears the key register, every held copy and every lane state in
+  one cycle, drops the nodes in flight and cancels a running key load. The
+  clear opens the clock gates it needs.
+- A core reset does the same, with the gates held open during reset.
+
+Pipeline
+--------
+
+A leaf goes from read staging to the level buffer in a fixed 30 cycles.
+
+======== ==================================================
+cycle    step
+======== ==================================================
+0        staging read, both 64x256 macros
+1        SRAM data out
+2        loader message register, taken by the lane in turn
+3        lane state holds S XOR block
+4 to 27  lane state after rounds 0 to 23
+28       digest register
+29       level-buffer write
+======== ==================================================
+
+The loader issues a staging read in cycle t only when the lane in turn will
+take the message in cycle t + 2. Contention therefore delays the read, never
+the steps after it, and every leaf digest is written into the level buffer
+exactly 29 cycles after its staging read. The RTL asserts this. Parent lines
+take the same path from write-back.
+
+A lane that takes a message in cycle t presents its digest in cycle t + 26
+and takes its next message no earlier than cycle t + 26. Lanes take messages
+in turn (lane i takes messages i, i + LANES and so on), so digests leave in
+issue order. A short queue of (level, index) per issued node tells the
+assembler where each digest belongs.
+
+The block sustains one node every 26/LANES cycles. That is 13 cycles at two
+lanes (about 65 M nodes/s) and 8.67 cycles at three.
+
+Each lane's round loop runs from the state register through theta, rho, pi,
+chi and iota and the load multiplexer back to the state register. It is about
+nine gate levels and must close in one clock with no timing exception. The
+risk is wiring, because theta and the rotations spread every bit across the
+whole state.
+
+SRAM ports
+~~~~~~~~~~
+
+All six macros are single-port. Each has one fixed priority order.
+
+- Read staging. The AXI4 master's R-beat write wins, because the R channel is
+  never held off. The loader reads in any other cycle.
+- Write-back. The loader's read wins, then the assembler's write, then the
+  AXI4 master's read for a W beat.
+- Level buffers. The digest write wins, because its cycle is fixed. The
+  assembler reads in any other cycle.
+
+The load on every macro is at most about 0.2 accesses per cycle, so the
+lower-priority requests wait a cycle or two.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+The sustained workload of the testbench prints ``FIGURE window_cycles`` and
+``FIGURE window_nodes`` over a window of a whole multiple of LANES nodes, and
+``FIGURE lanes`` as read from the ID register. The goal is
+window_cycles x lanes / window_nodes of at most 26.
+
+Tree walk
+---------
+
+A region has 8^H leaves, H from 1 to 8, from REGION_BASE. Level k holds
+8^(H-k) nodes, and level H is the single top node. The leaves form 8^(H-1)
+leaf groups of eight, and group g lies at REGION_BASE + 512 g. A completed job
+hashes (8^(H+1) - 1)/7 nodes, which is 9 at H = 1 and 19,173,961 at H = 8, and
+NODE_COUNT ends at that figure. At two lanes a job of height 8 takes about
+249 M cycles (0.29 s).
+
+The walk is post-order over sibling groups.
+
+- Groups are read in increasing g, each as one 8-beat burst into one of eight
+  staging slots (slot s holds lines 8s to 8s + 7).
+- Leaves are hashed in address order.
+- When the eighth digest of a sibling group lands, the assembler reads the
+  eight digests and writes the parent line into a write-back entry. The loader
+  hashes it from there and the AXI4 master writes it to LEVEL_BASE[k] + 64 j.
+- The loader gives parent lines priority over leaves, so no level fills.
+- The digest of the top node goes to ROOT, not to the level buffers.
+
+The digest of node j of level k (k from 0 to H - 1) goes to slot j mod 64 of
+level k. The bank is slot bit 0 and the address within the bank is
+{k[2:0], slot[5:1]}. The eight siblings of a parent fall four in each bank, so
+the assembler reads them in four cycles.
+
+Write-back reservation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Leaf group g completes 1 + z parent lines, where z is the number of trailing
+octal digits of g that equal 7. It always completes line g of level 1, and one
+more line for each level at which the node just completed is the last of its
+siblings. z is at most H - 1, so a group needs at most 8 entries of the 64.
+
+The job controller issues the read of group g only when all of the following
+hold:
+
+- A staging slot is free.
+- With OLD_TREE, the guard of the group's claim has passed (see Fence).
+- 1 + z write-back entries are free. It then reserves them for the group.
+
+An entry is freed when the loader has hashed its line and its W beat has been
+sent. A write stall of any length therefore stops the walk at its next read.
+The assembler never waits for write-back space, and no level-buffer slot is
+written before the assembler has read the digest in it. When writes resume,
+the walk resumes.
+
+Zeroing job
+~~~~~~~~~~~
+
+With MODE.ZERO set, each group is claimed and then written as one 8-beat
+burst of zeros. The loader hashes zero lines without a staging read. Parent
+lines are built, hashed and written as in a rekey. OLD_TREE is taken as clear.
+
+End of a job
+~~~~~~~~~~~~
+
+A job completes when the top node's digest is in ROOT and every write has its
+B response. At most 8 reads and 16 writes are outstanding. On an error
+response, ABORT or KEY_CLEAR the job stops issuing, waits for every
+outstanding read beat and write response, and ends in ERROR with the first
+cause.
+
+The checks at START take at least 8 and at most 64 core cycles. The lower
+bound lets the START event reach the configuration domain, so that the saved
+region and the released state are updated before the fence tracker falls back
+to them.
+
+Memories
+--------
+
+================= ======================== ============================================== ======================================
+buffer            macros                   organisation                                   traffic
+================= ======================== ============================================== ======================================
+read staging      2 x ``fakeram7_64x256``  64 lines of 512 bits, bits 255:0 in one macro  one write and one read per leaf
+                                           and bits 511:256 in the other, 8 slots
+parent write-back 2 x ``fakeram7_64x256``  64 entries of 512 bits, split in the same way  one write and two reads per parent
+level buffers     2 x ``fakeram_256x64``   512 digests, 8 levels x 64 slots, bank =       one write per node below the top,
+                                           slot bit 0                                     eight reads per parent
+================= ======================== ============================================== ======================================
+
+Staging holds eight groups in flight, so full throughput holds up to
+64 x 26/LANES cycles of read latency. That is about 830 cycles at two lanes
+and 555 at three. The testbench's memory model uses read latencies up to 400
+cycles.
+
+A macro's read data is valid only in the cycle after the read, and its output
+is unknown after a cycle without a read, so every reader captures the data in
+that cycle. ``fakeram7_64x256`` ships no simulation model, so we write
+behavioural models of both macros with the kit's port names. A write stores
+``wd_in`` and a read during a write returns the old data.
+
+The macros have typical timing only and no power. Every figure that rests on
+them is an estimate. These are the SRAM path timing, the hold buffers on their
+inputs and the 2.5 mW per macro used for IR analysis.
+
+Fence
+-----
+
+The fence tracker answers each inline-engine query with WAIT, OLD or NEW. The
+verdicts and the port are given in the Loddon-ITR interface note (Fence query
+port). Here we give how the tracker reaches them and the timing that keeps
+the old and new trees apart.
+
+Tracker
+~~~~~~~
+
+The tracker is in the core domain and has a fixed two-cycle pipeline. At the
+edge that ends the acceptance cycle t it registers the query address together
+with a copy of the fence state as it stands in cycle t. In cycle t + 1 it
+compares them and registers the verdict, which is on the port in cycle t + 2.
+The fence state is made of:
+
+- the region base and end (base + 64 x 8^H, 41 bits),
+- the claim limit,
+- the job's OLD_TREE and whether a job is running,
+- the released flag, FENCE_BELOW and FENCE_ABOVE from the configuration
+  domain.
+
+While a job is in its check or walk, the region is taken from the job's
+copies. Otherwise it is taken from the saved region, which is a copy of base
+and height held in the configuration domain. The saved region is taken at each
+accepted START, cannot be written by software and is cleared by a
+configuration reset. A height outside 1 to 8 gives an empty region, so every
+address then answers FENCE_BELOW or FENCE_ABOVE. This covers the cleared
+value 0 and a START that failed its height check.
+
+From the cycle a job stops issuing on an error, ABORT or KEY_CLEAR, the
+tracker treats it as ended. Its region then answers WAIT, since no RELEASE
+can follow a job that did not complete.
+
+Claims
+~~~~~~
+
+Before the AXI4 master reads a leaf group, or writes it in a zeroing job, the
+job controller claims it. Groups are claimed in increasing order, so the
+claimed part of the region is [base, claim limit).
+
+A claim is made in cycle c when the claim limit takes its new value at the
+edge that ends cycle c. It is part of the fence state from cycle c + 1, so
+queries accepted from cycle c + 1 on see it, and the first answer that
+reflects it is given in cycle c + 3. When the job's OLD_TREE is set, the read
+of the group is issued (``m_axi_arvalid`` first high) no earlier than cycle
+c + 3 + FENCE_GUARD.
+
+The interface note obliges the inline engine to complete every access
+answered OLD within FENCE_GUARD cycles of the answer. The last query that can miss the claim is accepted in cycle c and
+answered in cycle c + 2. Its access is therefore complete by cycle
+c + 2 + FENCE_GUARD, one cycle before our read can be issued. Completion,
+rather than issue, orders the two accesses, because AXI gives no order between
+two masters.
+
+An ancestor is rewritten only after all its leaves are claimed and read, so
+within one job the old path of every unclaimed leaf stays whole.
+
+The testbench checks this without seeing claims. If the read of group g is
+first issued in cycle r, no query on a leaf of g may be answered OLD after
+cycle r - FENCE_GUARD - 1.
+
+Guard and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+Claims run up to 16 groups ahead of the reads. Each claim keeps its own guard
+time in a 16-entry queue of claim cycles, so the guard is paid once at the
+start of a job and then overlaps the walk. A leaf group costs its eight
+leaves and, on average, 8/7 of a parent, which is 64/7 nodes.
+
+============================================= ========= ========= =========
+figure                                        1 lane    2 lanes   3 lanes
+============================================= ========= ========= =========
+cycles per node                               26        13        8.67
+cycles per leaf group (64/7 nodes)            238       119       79
+16 groups                                     3,803     1,902     1,268
+largest FENCE_GUARD at full throughput        2,047     1,500     about 1,000
+============================================= ========= ========= =========
+
+The margin of about 20% covers the uneven cost of groups (a group that
+completes H parents costs up to 7 nodes more than the average) and the
+three-cycle answer path. At one lane the register's full range (11 bits) is
+covered. A guard beyond these figures slows the walk to 16 groups per
+FENCE_GUARD + 3 cycles. The claim window also bounds how far WAIT runs ahead
+of the walk, to 128 leaves (8 KiB).
+
+After the job
+~~~~~~~~~~~~~
+
+After completion the region stays at WAIT until software writes CTRL.RELEASE.
+The released flag lives in the configuration domain and is set and cleared as
+the interface note gives (Fence query port). A core reset keeps the saved region, so the region that the last
+job touched answers WAIT after it. The software sequence around RELEASE is
+given in the Loddon-ITR integration notes.
+
+Model check
+~~~~~~~~~~~
+
+The fence protocol is checked in Murphi before the tracker's RTL is written,
+and ``make model`` runs the models outside CI. There are two, at the smallest
+size at which requests collide (two leaf groups under one parent, one inline
+access in flight, FENCE_GUARD of 2).
+
+- A message model of the job, the tracker and the inline engine, in which a
+  message that a state does not expect is an error.
+- A cycle model of the claim pipeline, with the two-cycle answer, the claim
+  queue and the guard count, and only the stalls that this specification
+  states.
+
+They check ownership and data (no access answered OLD meets a path that is
+being rewritten), the order of claims, reads and ancestor writes, and
+deadlock. No model has been run yet.
+
+Clocks and crossings
+--------------------
+
+========== ========================================================= ========== ================================================
+clock      source                                                    period     domain
+========== ========================================================= ========== ================================================
+core_clk   port                                                      1.176 ns   everything except the configuration domain
+cfg_clk    port, core_clk divided by two outside, rising edges       2.352 ns   ``itr_regs``, AXI4-Lite, ``irq``, saved region,
+           aligned                                                                released flag
+========== ========================================================= ========== ================================================
+
+cfg_clk comes from the controller's clock unit, so the AXI4-Lite master
+outside and our registers see the same clock. The SDC makes it a generated
+clock of core_clk at its port. There are no asynchronous clocks. Every path
+between the domains is a timed single-cycle path of 1,176 ps and carries no
+exception.
+
+- Commands cross from cfg_clk to core_clk as a toggle with a 3-bit code held
+  stable beside it. The core executes each within 4 core cycles of its write's
+  B response.
+- Events cross from core_clk to cfg_clk by edge detection of core levels. The
+  rises of DONE, ERROR and KEY_VALID set IRQ_STATUS bits, and toggles mark a
+  rejected command and an accepted START.
+- The core reads the configuration registers directly and copies them at
+  START. The configuration domain reads STATUS, ERROR_CODE, ROOT and
+  NODE_COUNT directly from core levels.
+
+While either domain is in reset, each receiving side copies the sending side's
+toggle or level instead of comparing with it. The start or end of a reset
+therefore never creates a command or an event. A command whose toggle has not
+reached the core when either reset begins is dropped without trace. An event
+during a configuration reset sets no IRQ_STATUS bit, but STATUS still shows it.
+
+Resets
+------
+
+Each domain has its own active-low reset port, synchronized by two flops in
+its own domain. ASAP7 has no scan flop with an asynchronous reset, so every
+flop resets synchronously. The internal reset follows its port by two cycles
+of its own clock at both edges, and an asynchronous port edge can cost one
+more cycle.
+
+=========== ===================== ============================ =============================================================
+reset       minimum at the port   internal reset at least      what needs it
+=========== ===================== ============================ =============================================================
+core_rst_n  8 core_clk (9.4 ns)   7 core cycles                Every core flop clears in one cycle with the gates open. The
+                                                               configuration side must see the reset at one cfg_clk edge,
+                                                               which needs 3 cycles at the port.
+cfg_rst_n   8 cfg_clk (18.8 ns)   7 cfg cycles                 Every configuration flop clears in one cycle. The core sees
+                                                               the reset at every core edge, which needs 2 cycles at the
+                                                               port.
+=========== ===================== ============================ =============================================================
+
+Eight cycles leave more than twice what each domain needs. With scan_mode high
+the synchronizers are bypassed and the reset ports act directly. The SRAMs are
+not cleared, because every job writes each entry before reading it.
+
+A reset of one domain alone acts as follows. The port view is in the
+Loddon-ITR interface note (Clocks and resets).
+
+============================ ============================================= =============================================
+part                         core reset alone                              configuration reset alone
+============================ ============================================= =============================================
+job                          ends, with neither DONE nor ERROR             runs on from the copies taken at START
+key, held copies, lanes      cleared                                       kept
+configuration registers      kept                                          reset values
+saved region                 kept, answers WAIT until a new job            cleared, so the region is empty
+released flag                cleared                                       cleared
+fence answers in flight      dropped, no ``fence_rsp_valid``               answered
+AXI4 transfers               dropped, with the fabric port reset alike     continue
+AXI4-Lite response in flight continues                                     dropped
+============================ ============================================= =============================================
+
+Scan and clock gating
+---------------------
+
+Each lane has two clock gates (``itr_clock_gate`` around the kit's
+``ICGx1_ASAP7_75t_L``). One is on the state register and opens while a node
+is in flight and during a key load, a clear or a reset. The other is on the
+held copy and opens at the end of a key load, for a clear and during reset.
+Idle lanes therefore do not toggle. The lanes hold about two thirds of all
+flops, and nothing else is gated.
+
+Scan is full scan in 16 chains, stitched after placement. At two lanes there
+are about 10,000 flops, about 630 per chain, and about 830 per chain at three
+lanes. A lockup latch is placed wherever a chain passes from one clock to the
+other. The SRAMs are not in the chains.
+
+- In shift mode both clock ports run at 200 MHz from the tester and scan_en
+  is high.
+- scan_en opens every clock gate.
+- scan_mode bypasses the reset synchronizers.
+- scan_mode rises only after a core reset, so that no key material is left
+  to shift out.
+
+The RTL drives ``scan_out`` low. Chains are inserted after synthesis, so
+equivalence with the RTL is checked in functional mode with scan_en low. A
+shift simulation through every chain checks the stitching.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The 512-bit buses come in at the south
+edge, go through the staging and write-back macros, meet in the node loader
+and fan out as one 584-bit message to every lane. Digests go east to the level
+buffers, which feed the write-back pair below them.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+============================================== =============
+item                                           area (um2)
+============================================== =============
+two lanes with their held copies (estimate)    4,800
+hold buffers (estimate)                        650
+other logic and clock tree (estimate)          2,550
+standard cells                                 8,000
+4 x ``fakeram7_64x256`` (33.250 x 46.800 um)   6,224
+2 x ``fakeram_256x64`` (16.720 x 42.000 um)    1,404
+total                                          15,629
+core at 45% utilization                        34,730
+============================================== =============
+
+The die is 208.736 x 174.150 um (1.199:1). Its width is 0.192 x 1087 + 0.032
+um, as the reserved M7 tracks require, and its height is 645 rows of
+0.270 um. The core is inset by 2.160 um on every side (8 rows, 40 sites), so
+that macros placed on the core edge have their M4 pins on tracks. The core is
+204.416 x 169.830 um, which is 34,716 um2 and 45.0% utilization. The trial
+synthesis and placement fix the cell area, and the outline is fixed at RTL
+freeze. Three lanes add about 2,400 um2 and would need a larger outline.
+
+Pins
+~~~~
+
+====== ========= ======= ======================================================== ====================
+edge   layer     pins    content                                                  length at 0.096 um pitch
+====== ========= ======= ======================================================== ====================
+south  M5        1,136   AXI4 master (R 517, W 515, AR 50, AW 50, B 4)            109 um
+west   M4        558     fence port 45, key sideload 513                          54 um
+north  M5        145     AXI4-Lite 106, irq, clocks and resets 4, scan 34         14 um
+east   none      0
+====== ========= ======= ======================================================== ====================
+
+Pins are no closer than two tracks (0.096 um) apart. The R pins are spread
+over about 50 um centred on the staging channel and the W pins over about
+50 um centred on the write-back channel. The AR, AW and B pins lie between
+the two macro pairs. The west pins lie beside the fence tracker and the key
+entry, and the north pins are centred on the registers.
+
+South band
+~~~~~~~~~~
+
+The 64x256 macros carry all their pins on their west side on M4, with the
+read data in the bottom 12.3 um. Each pair faces a channel, the west macro
+placed MY and the east one R0, so both pin sides face the channel.
+
+=============== ===================== ================== =============
+instance        macro                 lower left (um)    orientation
+=============== ===================== ================== =============
+staging 0       ``fakeram7_64x256``   2.160, 2.160       MY
+staging 1       ``fakeram7_64x256``   58.410, 2.160      R0
+write-back 0    ``fakeram7_64x256``   117.076, 2.160     MY
+write-back 1    ``fakeram7_64x256``   173.326, 2.160     R0
+level bank 0    ``fakeram_256x64``    189.856, 63.024    R0
+level bank 1    ``fakeram_256x64``    189.856, 105.024   R0
+=============== ===================== ================== =============
+
+These are starting positions. The placement script snaps them to the
+placement grid and keeps the pins on M4 tracks.
+
+- The channel width C and the gap G between the pairs share
+  204.416 - 4 x 33.25 = 71.4 um, and G must keep at least 14 um of rows. C is
+  therefore at most 28.7 um. We take 23 um, which leaves a gap of 25.4 um for
+  the job controller and the AR, AW and B registers.
+- A channel has 59 vertical tracks per um on M3, M5 and the free M7 tracks,
+  about 1,360 in 23 um. Above the read-data pins it carries the 512 read-data
+  nets north to the loader and the roughly 240 pin nets that land under it,
+  which is about 55% of the tracks. The rest of the channel holds the AXI
+  register slice of its bus.
+- The pin nets that land over a macro run north on M5 and M7 and turn into
+  the channel on M6 above the bottom 13 um, where the read data escapes.
+- The parent line reaches the write-back macros over the macro tops on M6,
+  not up the channel.
+- Every macro is flush with a core edge or keeps at least 14 um of rows to the
+  next macro, so that taps reach every row. The level banks sit 14.06 um above
+  the write-back pair.
+
+Loader, message band and lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================= ================ =========================================================
+band                      y (um)           content
+========================= ================ =========================================================
+macros                    2.2 to 49.0      staging and write-back pairs, channels, job controller
+loader                    49.0 to 62.0     node loader, between the two channel heads
+message band              62.0 to 75.0     the 584-bit message to every lane, buffers only
+lanes                     75.0 to 158.0    lanes side by side, assembler, level banks at the east edge
+north                     158.0 to 172.0   registers, command receiver, clock entry
+========================= ================ =========================================================
+
+The message band is sized from its worst vertical cut, which all 584 message
+nets may cross on their way from the loader to one lane. M2, M4 and M6 give
+about 62 horizontal tracks per um, or 811 in 13 um, so the cut is at about 72%.
+The band holds no cells except buffers, so that M2 is free for routing.
+
+The lanes stand side by side from x = 22 um to about 170 um, each a compact
+region of its own, about 74 x 83 um at two lanes and 49 x 83 um at three. The
+assembler lies between the lanes and the level banks. The fence tracker and
+the key entry sit at the west edge beside their pins, west of the lanes.
+
+Layers and power
+----------------
+
+Signals use M1 to M7, and M8 and M9 carry power. The top level routes its
+cross-chip buses over the block on every third M7 track, so those tracks are
+reserved.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+M7 is vertical with a 0.064 um pitch, and track k lies at
+x = 0.016 + 0.064 k from the die origin. Track k is reserved when k is a
+multiple of 3, which puts the reserved tracks at 0.016 + 0.192 m. The die
+has 3,262 M7 tracks, of which 1,088 are reserved and 2,174 are free.
+
+- No block geometry may touch a reserved track or come within M7 spacing
+  (0.032 um) of its 0.032 um wire, so every shape keeps 0.048 um from a
+  reserved track's centre.
+- The flow defines M7 routing tracks only on the free tracks, as two patterns
+  at a 0.192 um pitch (x = 0.080 + 0.192 m and 0.144 + 0.192 m).
+- A wire wider than 0.032 um needs 0.072 um spacing. The space between two
+  reserved wires is 0.160 um, which would leave room for a strap only
+  0.016 um wide, so M7 straps are minimum-width wires on free tracks.
+- The LEF abstract leaves the reserved tracks open.
+- The die width minus 0.032 um is a multiple of 0.192 um, so the reserved
+  pattern is symmetric about the die's centre. The last track (k = 3,261,
+  x = 208.720 um) is reserved, as is track 0. A block placed at an x that is a
+  multiple of 0.192 um therefore lines up with the top level's reserved tracks
+  in R0 and in MY.
+
+Signal routing keeps two thirds of M7. The script that checks the routed
+database reports every shape within 0.048 um of a reserved track's centre.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 and M2 rails, M5 and M6 straps, minimum-width M7 straps on
+free tracks, and M8 and M9 straps, with the block's supply pins on M9. We
+start with a VDD and VSS pair of M7 straps every 5.376 um (28 periods of
+0.192 um), which takes 2 of every 56 free tracks, and the drop analysis sets
+the final pitches. The macros connect through their M4 supply pins to the M5
+straps. The static drop must stay within 2% of the supply on each rail, with
+2.5 mW added for each SRAM (an estimate).
+
+Timing
+------
+
+============================== =========================================================
+item                           value
+============================== =========================================================
+setup corner                   SS, 0.63 V, 100 C, 5% OCV on cells and nets
+hold corners                   SS and FF
+core_clk                       1.176 ns, 35 ps setup and 8 ps hold uncertainty
+cfg_clk                        2.352 ns, the same uncertainties
+between core_clk and cfg_clk   55 ps setup and 28 ps hold uncertainty (port skew added)
+scan shift                     5 ns on both clocks
+Vt                             LVT for flops and clock buffers, SLVT at most 35% of cells
+============================== =========================================================
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, so insertion
+delay does not eat into them. Every port is registered close to its pin.
+
+================ ========== =========== ===========================================
+interface        outside    period      inside, less uncertainty
+================ ========== =========== ===========================================
+AXI4 master      590 ps     1,176 ps    551 ps
+fence port       410 ps     1,176 ps    731 ps
+key sideload     530 ps     1,176 ps    611 ps
+AXI4-Lite, irq   1,060 ps   2,352 ps    1,257 ps
+================ ========== =========== ===========================================
+
+The south pins lie at most about 40 um of route from their register in the
+channel, and the fence pins lie beside the tracker, so the tight ports are
+the short ones.
+
+Clock tree budgets
+~~~~~~~~~~~~~~~~~~
+
+The tree builder balances each clock on its own. The cfg_clk tree has about
+700 sinks against some 10,000 on core_clk, and left alone the configuration
+copied at START would fail hold by about 130 ps on some 400 bits. The cfg_clk
+tree is therefore delayed after clock tree synthesis.
+
+===================================================== ================= ====================================
+budget                                                value             where it is met
+===================================================== ================= ====================================
+port skew between core_clk and cfg_clk                20 ps, SS and FF  top level, and in our inter-clock
+                                                                        uncertainty
+mean arrival of cfg_clk sinks against core_clk sinks  within 30 ps      cfg_clk tree delayed, at SS and FF
+port registers against their clock's mean arrival     within 30 ps      every corner
+skew within one lane's gated branch (target)          20 ps at SS       round loop, no slack to give
+skew across core_clk (target)                         50 ps at SS       paid for in hold buffers
+clock slew at register pins                           60 ps at TT       tree built at SS
+===================================================== ================= ====================================
+
+Between the domains the worst case is 55 ps of uncertainty and 30 ps of
+arrival difference, which leaves 1,091 ps of the 1,176 ps for a crossing path,
+and hold needs 58 ps plus the flop's hold time. Within a lane, the round loop
+keeps 1,121 ps of the period for clock-to-output, logic, wire and setup. A
+project script reports both trees' arrivals at each corner and the worst
+setup slack of each lane's round loop at SS. The trial placement fixes the
+insertion delays.
