@@ -71,9 +71,9 @@ A configuration reset alone:
   ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
   ``s_axil_rvalid`` low, and ``irq`` low;
 - lets a running job carry on from the copies that it took at START;
-- clears the saved region of the fence (its height reads as 0, so every
-  address is above it), clears FENCE_BELOW and FENCE_ABOVE to WAIT, and
-  clears the released state.
+- clears FENCE_BELOW and FENCE_ABOVE to WAIT and clears the released state;
+- keeps the fence's saved region and the job-open state. These two are
+  cleared only while both resets are asserted together, as at power-on.
 
 No command or event is created by the end of either reset. Commands cross
 from cfg_clk to core_clk, and events from core_clk to cfg_clk, as toggles.
@@ -145,10 +145,11 @@ stands in cycle t. The answer for a leaf also covers its ancestors.
 
 The region of the answer is [base, base + 64 * 8^H), where base and H come
 from the running job's copies while a job is running, and otherwise from the
-copies that the configuration domain saved at the last accepted START. A
-saved height outside 1 to 8 gives an empty region. Here a job is running
-while it checks its configuration and walks the tree. Once it stops issuing
-(error, ABORT or KEY_CLEAR) or completes, the region answers WAIT until it is
+copies that the configuration domain saved from the last job that passed
+its checks. A START that fails its checks leaves the saved region as it was.
+A saved height outside 1 to 8 gives an empty region. Here a job is running
+from the end of its checks until it stops issuing (error, ABORT or
+KEY_CLEAR) or completes. From then on the region answers WAIT until it is
 released.
 
 ===================================== ===================================
@@ -165,19 +166,33 @@ in the region, no job, not released   WAIT
 Claims. Before the master reads a leaf group (or, in a zeroing job, writes
 it) it claims the group. Groups are claimed in increasing address order, so
 the claimed part of the region is [base, claim limit). A claim made in
-cycle c is seen by queries accepted from cycle c+1 on. When the job's
-OLD_TREE is set, the read of a claimed group is issued (``m_axi_arvalid``
-first high) no earlier than cycle c + 3 + FENCE_GUARD, which is FENCE_GUARD
-cycles after the first answer that reflects the claim. Claims run up to 16
+cycle c is seen by queries accepted from cycle c+1 on. The read of a claimed
+group (``m_axi_arvalid`` first high), or in a zeroing job its write
+(``m_axi_awvalid`` first high), is issued no earlier than cycle
+c + 3 + FENCE_GUARD, which is FENCE_GUARD cycles after the first answer that
+reflects the claim. The guard applies whatever OLD_TREE is, because an
+address of the region may have been answered OLD or NEW just before the job
+started (from FENCE_BELOW or FENCE_ABOVE, or after a release). Claims run up to 16
 groups ahead of the reads, so throughput holds for FENCE_GUARD up to 1,500
 cycles at two lanes, 1,000 at three and 2,047 at one.
 
-Obligation of the inline engine: an access answered OLD in cycle a, with its
-reads, ancestor updates and write responses, must be complete by cycle
-a + FENCE_GUARD.
+Obligation of the inline engine: an access answered OLD or NEW in cycle a,
+with its reads, ancestor updates and write responses, must be complete by
+cycle a + FENCE_GUARD. The guard has one cycle of margin, so any delay of the
+fabric in making a completed write visible must be added to FENCE_GUARD.
+
+Job-open state. It is set when a job passes its checks and cleared by an
+accepted RELEASE. A START made while it is set runs with OLD_TREE taken as
+clear, because a job that ended without a release (abort, error, core reset,
+or completion not yet released) may have rewritten part of the tree under
+the new key. Software that starts a different region while one is open must
+set FENCE_BELOW and FENCE_ABOVE so that the open region answers WAIT.
 
 Released state. It is set by CTRL.RELEASE when STATUS.DONE is 1 and is
 cleared by an accepted START, by either reset and by KEY_CLEAR.
+
+A query that is accepted and then gets no answer because of a core reset
+must be taken as WAIT by the inline engine.
 
 Key sideload (west edge)
 ------------------------
@@ -284,7 +299,7 @@ STATUS
 ===== ========== ==============================================================
 bit   name       meaning
 ===== ========== ==============================================================
-0     BUSY       a job is running: checks, walk or drain
+0     BUSY       a job is running (checks, walk or drain), or a START is still crossing to the core
 1     DONE       the last job completed; ROOT is valid
 2     ERROR      the last job ended in an error; JOB_ERROR gives the reason
 3     KEY_VALID  a key is loaded and its held states are ready
@@ -346,8 +361,8 @@ KEY_CLEAR    job running        also: no further digest or write is issued, outs
 A job. At START the job copies MODE, REGION_BASE, TREE_HEIGHT, LEVEL_BASE[1]
 to LEVEL_BASE[H] and FENCE_GUARD; later writes to them do not affect it. The
 job first checks height, alignment and ranges in at most 64 cycles, and ends
-in ERROR without any memory access if a check fails. In a zeroing job
-OLD_TREE is taken as clear. The job completes when the top node's digest is in
+in ERROR without any memory access if a check fails. In a zeroing job, and
+while the job-open state is set, OLD_TREE is taken as clear. The job completes when the top node's digest is in
 ROOT and every write has its B response; STATUS then reads DONE and IRQ DONE
 is raised.
 
