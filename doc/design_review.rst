@@ -5,15 +5,17 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Every fault
 below was shown with a failing case and fixed in the plan, and the
 specification carries the fix. A second review of the plan found six more
-cases, which are listed after the first.
-
-Nothing has run yet, so every test and run below is planned.
+cases, which are listed after the first. The Murphi models of the fence then
+found five more, listed last.
 
 The review also found these sound: the KMAC128 message fits one 168-byte
 block, the held state followed by one permutation per node gives KMAC128, the
 latency table is exactly 30 cycles, single-port SRAM traffic stays near 0.2
 accesses per cycle, the level-buffer addressing is consistent, and the round
 loop, SRAM paths, port budgets and 2% drop close on paper.
+
+The fence models have run, and their results are given in Fence protocol
+models. A check marked planned has not run.
 
 First review
 ------------
@@ -35,26 +37,28 @@ First review
      - serious
      - The guard counts from the first answer that reflects the claim, and
        the inline engine must complete an access answered OLD, write response
-       included, within FENCE_GUARD cycles of the answer.
-     - Murphi model of the claim pipeline with the two-cycle answer (planned).
-       Testbench query in the cycle before a claim (planned).
+       included, within FENCE_GUARD cycles of the answer. M2 widens this to
+       NEW answers.
+     - Cycle model, pipeline fault 1 (run). Testbench query in the cycle
+       before a claim (planned).
    * - R2
      - The region answered NEW at completion, before software had installed
        the new root in the inline engine, so every access in that window
        failed verification.
      - serious
      - The region stays at WAIT after completion until CTRL.RELEASE.
-     - Testbench queries between DONE and RELEASE (planned).
+     - Message model, fault 2 (run). Testbench queries between DONE and
+       RELEASE (planned).
    * - R3
      - A restart after an abort, an error or a core reset answered OLD for
        unclaimed leaves whose ancestors had already been rewritten under the
        new key.
      - serious
-     - OLD only while MODE.OLD_TREE is set, and restarts run with it clear.
-       The region and the job state that the fence needs are kept in the
-       configuration domain.
-     - Murphi message model of abort and restart (planned). Testbench abort
-       and restart (planned).
+     - OLD only while MODE.OLD_TREE is set, and restarts run with it clear,
+       which M3 enforces in hardware. The region and the job state that the
+       fence needs are kept in the configuration domain.
+     - Cycle model, pipeline fault 4 (run). Testbench abort and restart
+       (planned).
    * - R4
      - A core reset alone cut an AXI burst. The fabric still held the rest of
        it, and the next job's first transfers were misaligned.
@@ -62,8 +66,8 @@ First review
      - The fabric's AXI4 port is reset with core_rst_n, as the integration
        notes require. The testbench's memory model drops outstanding
        transfers on that reset.
-     - Testbench core reset in mid-burst, then a full job whose root matches
-       the model (planned).
+     - Message model, fault 3 (run). Testbench core reset in mid-burst, then
+       a full job whose root matches the model (planned).
    * - R5
      - A toggle pair was left unequal after a reset of the sending domain, so
        the end of the reset read as DONE or START. A zeroing START from reset
@@ -170,11 +174,12 @@ Second review
        software may have rewritten since START, and protected the wrong
        region.
      - serious
-     - Copies of base and height in the configuration domain, saved at each
-       accepted START, not writable by software, and used whenever no job
-       runs.
-     - Testbench that rewrites REGION_BASE during a job, resets the core and
-       checks the answers against the saved region (planned).
+     - Copies of base and height in the configuration domain, saved from each
+       job that passes its checks (M5), not writable by software, and used
+       whenever no job walks.
+     - Cycle model, pipeline fault 5 (run). Testbench that rewrites
+       REGION_BASE during a job, resets the core and checks the answers
+       against the saved region (planned).
    * - S4
      - The throughput budget left out FENCE_GUARD. With each claim made just
        before its read, every leaf group waited the whole guard.
@@ -197,3 +202,55 @@ Second review
      - KEY_LOAD is rejected with CMD_ERROR BUSY. KEY_CLEAR aborts the job
        with ERROR KEY_CLEARED and clears the key at once.
      - Testbench with each command in mid-job (planned).
+
+Fence model findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - With the guard only under OLD_TREE, a job with OLD_TREE clear read a
+       group while an access answered just before START (from FENCE_BELOW,
+       FENCE_ABOVE, a release or an aborted job) was still open.
+     - serious
+     - Every claim waits out the guard whatever OLD_TREE is, and so does the
+       zero write of a leaf group in a zeroing job. It costs
+       3 + FENCE_GUARD cycles once per job.
+     - Cycle model, pipeline fault 2 (run). Zeroing jobs are not modelled.
+   * - M2
+     - With the inline bound on OLD answers only, a START after a release met
+       an access answered NEW in the START cycle that was still open at the
+       read.
+     - serious
+     - The bound covers every access answered OLD or NEW. It leaves one
+       cycle, so a fabric delay in making a completed write visible is added
+       to FENCE_GUARD.
+     - Cycle model, pipeline faults 3 and 8 (run).
+   * - M3
+     - A START with OLD_TREE after a job that was aborted, or completed but
+       not released, answered OLD above a rewritten ancestor.
+     - serious
+     - A job-open flag in the configuration domain, set when a job passes its
+       checks and cleared by RELEASE. While it is set, hardware masks
+       OLD_TREE.
+     - Cycle model, pipeline fault 4 (run).
+   * - M4
+     - A configuration reset cleared the saved region and job-open, so a
+       later START had OLD_TREE honoured.
+     - serious
+     - Both survive a reset of either domain alone and clear only while both
+       resets are asserted.
+     - Cycle model, pipeline fault 6 (run).
+   * - M5
+     - A START that failed its checks saved its empty region, and the last
+       job's region fell under FENCE_ABOVE, which may be OLD.
+     - serious
+     - The saved region is written only when a job passes its checks.
+     - Cycle model, pipeline fault 7 (run).

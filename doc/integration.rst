@@ -46,6 +46,9 @@ Resets
 - The AXI4-Lite master should be reset with ``cfg_rst_n``, or it must accept
   that a transaction in flight when the configuration reset begins gets no
   response.
+- At power-on both resets must be held low together for at least 8 cfg_clk
+  cycles. The fence's saved region and job-open state are cleared only while
+  both are asserted, and a reset of either domain alone keeps them.
 
 Memory fabric port
 ------------------
@@ -71,8 +74,8 @@ ARREGION, AWREGION   4'b0000
 - ``m_axi_rready`` and ``m_axi_bready`` stay high whenever the core is out of
   reset, so the fabric never needs to hold a response.
 - Bursts never cross a 512-byte boundary.
-- At two lanes a sustained rekey reads about 3.7 GB/s and writes about
-  0.5 GB/s. A zeroing job writes about 4.2 GB/s and reads nothing. Three
+- At two lanes a sustained rekey reads about 3.8 GB/s and writes about
+  0.5 GB/s. A zeroing job writes about 4.4 GB/s and reads nothing. Three
   lanes take half as much again.
 
 Inline engine
@@ -82,10 +85,12 @@ The inline engine sits beside the west edge, because the fence port has only
 410 ps of the cycle outside the block.
 
 - FENCE_GUARD must be programmed to at least the engine's worst time, in
-  core_clk cycles, to complete an access answered OLD, its reads, ancestor
-  updates and write responses included. The exact rule is in the interface
-  note (Fence query port). The largest value that keeps full throughput is
-  derived in the specification (Fence, Guard and throughput).
+  core_clk cycles, to complete an access answered OLD or NEW, its reads,
+  ancestor updates and write responses included. The exact rule is in the
+  interface note (Fence query port). The rule leaves one cycle of margin, so
+  any time the fabric needs before a completed write is seen by a read from
+  another master must be added. The largest value that keeps full
+  throughput is derived in the specification (Fence, Guard and throughput).
 - A query accepted in the last two cycles before a core reset gets no answer.
   The engine must treat a query without an answer as WAIT and ask again.
 
@@ -106,8 +111,9 @@ A rekey runs as follows.
 #. Program REGION_BASE, TREE_HEIGHT, LEVEL_BASE[1] to LEVEL_BASE[H],
    FENCE_BELOW, FENCE_ABOVE and FENCE_GUARD.
 #. Write MODE with ZERO clear. Set OLD_TREE only for the first rekey of a
-   region whose old tree is whole.
-#. Write CTRL.START and wait for STATUS.DONE (or IRQ DONE).
+   region whose old tree is whole, before the region's first RELEASE.
+#. Write CTRL.START and wait for STATUS.DONE (or IRQ DONE). STATUS.BUSY reads
+   1 from the START write on, so it can be polled at once.
 #. Release the region as below.
 
 A hot-added region runs the same sequence with MODE.ZERO set. The engine then
@@ -122,8 +128,16 @@ sequence is:
 #. Write CTRL.RELEASE. STATUS.RELEASED then reads 1 and the region answers NEW.
 
 After an error, an abort or a core reset, part of the region is already under
-the new key. Read ERROR_CODE, correct the cause and start again with OLD_TREE
-clear. The whole region answers WAIT until that job completes and is released.
+the new key. Read ERROR_CODE, correct the cause and start again. The whole
+region answers WAIT until that job completes and is released. The block keeps
+the job open from the moment a job passes its checks until an accepted
+RELEASE, and while it is open every START runs with OLD_TREE taken as clear,
+whatever MODE holds. A job that completed but was not released therefore
+counts as unfinished too.
+
+The block saves one region. Before software starts a different region while
+one is open, it must set FENCE_BELOW and FENCE_ABOVE so that the open region
+answers WAIT.
 
 Test
 ----

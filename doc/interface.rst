@@ -189,7 +189,7 @@ the new key. Software that starts a different region while one is open must
 set FENCE_BELOW and FENCE_ABOVE so that the open region answers WAIT.
 
 Released state. It is set by CTRL.RELEASE when STATUS.DONE is 1 and is
-cleared by an accepted START, by either reset and by KEY_CLEAR.
+cleared when a job passes its checks, by either reset and by KEY_CLEAR.
 
 A query that is accepted and then gets no answer because of a core reset
 must be taken as WAIT by the inline engine.
@@ -332,7 +332,8 @@ code name        field     cause
 ==== =========== ========= ==================================================
 
 CMD_ERROR holds the reason of the last rejected command and is cleared by the
-next accepted command. A rejected command changes nothing else.
+next accepted START, ABORT, KEY_LOAD or KEY_CLEAR. RELEASE and an ABORT while
+idle leave it as it is. A rejected command changes nothing else.
 
 Commands
 ~~~~~~~~

@@ -135,14 +135,16 @@ the steps after it, and every leaf digest is written into the level buffer
 exactly 29 cycles after its staging read. The RTL asserts this. Parent lines
 take the same path from write-back.
 
-A lane that takes a message in cycle t presents its digest in cycle t + 26
-and takes its next message no earlier than cycle t + 26. Lanes take messages
-in turn (lane i takes messages i, i + LANES and so on), so digests leave in
-issue order. A short queue of (level, index) per issued node tells the
+A lane that takes a message in cycle t presents its digest in cycle t + 26.
+It is free for its next message from cycle t + 25, because the result of the
+last round moves to the digest register at the same edge as the next block
+enters the state. Lanes take messages in turn (lane i takes messages i,
+i + LANES and so on), so digests leave in issue order. A short queue of (level, index) per issued node tells the
 assembler where each digest belongs.
 
-The block sustains one node every 26/LANES cycles. That is 13 cycles at two
-lanes (about 65 M nodes/s) and 8.67 cycles at three.
+A lane thus takes a node every 25 cycles, and the block sustains one node
+every 25/LANES cycles, inside the limit of 26/LANES. That is 12.5 cycles at
+two lanes (about 68 M nodes/s) and 8.33 cycles at three.
 
 Each lane's round loop runs from the state register through theta, rho, pi,
 chi and iota and the load multiplexer back to the state register. It is about
@@ -181,7 +183,7 @@ A region has 8^H leaves, H from 1 to 8, from REGION_BASE. Level k holds
 leaf groups of eight, and group g lies at REGION_BASE + 512 g. A completed job
 hashes (8^(H+1) - 1)/7 nodes, which is 9 at H = 1 and 19,173,961 at H = 8, and
 NODE_COUNT ends at that figure. At two lanes a job of height 8 takes about
-249 M cycles (0.29 s).
+240 M cycles (0.28 s).
 
 The walk is post-order over sibling groups.
 
@@ -211,7 +213,7 @@ The job controller issues the read of group g only when all of the following
 hold:
 
 - A staging slot is free.
-- With OLD_TREE, the guard of the group's claim has passed (see Fence).
+- The guard of the group's claim has passed (see Fence).
 - 1 + z write-back entries are free. It then reserves them for the group.
 
 An entry is freed when the loader has hashed its line and its W beat has been
@@ -224,8 +226,10 @@ Zeroing job
 ~~~~~~~~~~~
 
 With MODE.ZERO set, each group is claimed and then written as one 8-beat
-burst of zeros. The loader hashes zero lines without a staging read. Parent
-lines are built, hashed and written as in a rekey. OLD_TREE is taken as clear.
+burst of zeros. The zero write waits for the guard of its claim exactly as a
+read does, because an access answered before START may still write that
+leaf. The loader hashes zero lines without a staging read. Parent lines are
+built, hashed and written as in a rekey. OLD_TREE is taken as clear.
 
 End of a job
 ~~~~~~~~~~~~
@@ -236,10 +240,9 @@ response, ABORT or KEY_CLEAR the job stops issuing, waits for every
 outstanding read beat and write response, and ends in ERROR with the first
 cause.
 
-The checks at START take at least 8 and at most 64 core cycles. The lower
-bound lets the START event reach the configuration domain, so that the saved
-region and the released state are updated before the fence tracker falls back
-to them.
+The checks at START take at most 64 core cycles. A job that fails them
+makes no memory access and leaves the fence's saved region and job-open
+state as they were.
 
 Memories
 --------
@@ -255,8 +258,8 @@ level buffers     2 x ``fakeram_256x64``   512 digests, 8 levels x 64 slots, ban
 ================= ======================== ============================================== ======================================
 
 Staging holds eight groups in flight, so full throughput holds up to
-64 x 26/LANES cycles of read latency. That is about 830 cycles at two lanes
-and 555 at three. The testbench's memory model uses read latencies up to 400
+64 x 25/LANES cycles of read latency. That is 800 cycles at two lanes and
+about 530 at three. The testbench's memory model uses read latencies up to 400
 cycles.
 
 A macro's read data is valid only in the cycle after the read, and its output
@@ -288,21 +291,32 @@ The fence state is made of:
 
 - the region base and end (base + 64 x 8^H, 41 bits),
 - the claim limit,
-- the job's OLD_TREE and whether a job is running,
+- the job's OLD_TREE and whether a job is walking,
 - the released flag, FENCE_BELOW and FENCE_ABOVE from the configuration
   domain.
 
-While a job is in its check or walk, the region is taken from the job's
-copies. Otherwise it is taken from the saved region, which is a copy of base
-and height held in the configuration domain. The saved region is taken at each
-accepted START, cannot be written by software and is cleared by a
-configuration reset. A height outside 1 to 8 gives an empty region, so every
-address then answers FENCE_BELOW or FENCE_ABOVE. This covers the cleared
-value 0 and a START that failed its height check.
+While a job walks, from the end of its checks until it stops issuing or
+completes, the region is taken from the job's copies. Otherwise it is taken
+from the saved region, a copy of base and height held in the configuration
+domain. During the checks of a new job the tracker therefore still answers
+for the last region.
 
-From the cycle a job stops issuing on an error, ABORT or KEY_CLEAR, the
-tracker treats it as ended. Its region then answers WAIT, since no RELEASE
-can follow a job that did not complete.
+The saved region is written only when a job passes its checks. A START that
+fails them leaves it alone, and software cannot write it. It is kept through
+a reset of either domain alone and cleared only while both resets are
+asserted together, as at power-on. The cleared value has height 0 and gives
+an empty region, in which every address answers FENCE_BELOW or FENCE_ABOVE.
+
+The configuration domain writes the saved region and sets job-open a few
+cycles after the job passes its checks, once the event has crossed. Until then the tracker keeps
+to the job's copies and takes the released flag as clear, which gives the
+same answers as the saved values will.
+
+From the cycle after a job stops issuing on an error, ABORT or KEY_CLEAR,
+the tracker treats it as ended. Its region then answers WAIT, since no
+RELEASE can follow a job that did not complete. A query accepted in the stop
+cycle itself still sees the walk and may be answered OLD, which is harmless
+because no read of that job follows it.
 
 Claims
 ~~~~~~
@@ -314,74 +328,102 @@ claimed part of the region is [base, claim limit).
 A claim is made in cycle c when the claim limit takes its new value at the
 edge that ends cycle c. It is part of the fence state from cycle c + 1, so
 queries accepted from cycle c + 1 on see it, and the first answer that
-reflects it is given in cycle c + 3. When the job's OLD_TREE is set, the read
-of the group is issued (``m_axi_arvalid`` first high) no earlier than cycle
+reflects it is given in cycle c + 3. The read of the group
+(``m_axi_arvalid`` first high), or in a zeroing job its write
+(``m_axi_awvalid`` first high), is issued no earlier than cycle
 c + 3 + FENCE_GUARD.
 
+Every claim waits out the guard, whatever OLD_TREE is. An address of the
+region may have been answered OLD or NEW just before the job started, from
+FENCE_BELOW or FENCE_ABOVE, after a release, or while an aborted job still
+ran, and that access may still be open when the group is claimed.
+
 The interface note obliges the inline engine to complete every access
-answered OLD within FENCE_GUARD cycles of the answer. The last query that can miss the claim is accepted in cycle c and
-answered in cycle c + 2. Its access is therefore complete by cycle
-c + 2 + FENCE_GUARD, one cycle before our read can be issued. Completion,
-rather than issue, orders the two accesses, because AXI gives no order between
-two masters.
+answered OLD or NEW within FENCE_GUARD cycles of the answer. The last query
+that can miss the claim is accepted in cycle c and answered in cycle c + 2.
+Its access is therefore complete by cycle c + 2 + FENCE_GUARD, one cycle
+before our read or zero write can be issued. Completion, rather than issue,
+orders the two accesses, because AXI gives no order between two masters. This
+one cycle is the whole margin. Any time the fabric needs before a completed
+write is seen by another master's read must be added to FENCE_GUARD.
+
+A query that a core reset leaves unanswered is taken as WAIT by the inline
+engine, so it opens no access.
 
 An ancestor is rewritten only after all its leaves are claimed and read, so
 within one job the old path of every unclaimed leaf stays whole.
 
-The testbench checks this without seeing claims. If the read of group g is
-first issued in cycle r, no query on a leaf of g may be answered OLD after
-cycle r - FENCE_GUARD - 1.
+The testbench checks this without seeing claims. If the read or zero write
+of group g is first issued in cycle r, no query on a leaf of g may be
+answered OLD or NEW in any cycle from r - FENCE_GUARD until the job ends.
 
 Guard and throughput
 ~~~~~~~~~~~~~~~~~~~~
 
 Claims run up to 16 groups ahead of the reads. Each claim keeps its own guard
-time in a 16-entry queue of claim cycles, so the guard is paid once at the
-start of a job and then overlaps the walk. A leaf group costs its eight
-leaves and, on average, 8/7 of a parent, which is 64/7 nodes.
+time in a 16-entry queue of claim cycles, so the guard costs 3 + FENCE_GUARD
+cycles once at the start of a job and then overlaps the walk. A leaf group
+costs its eight leaves and, on average, 8/7 of a parent, which is 64/7 nodes.
 
 ============================================= ========= ========= =========
 figure                                        1 lane    2 lanes   3 lanes
 ============================================= ========= ========= =========
-cycles per node                               26        13        8.67
-cycles per leaf group (64/7 nodes)            238       119       79
-16 groups                                     3,803     1,902     1,268
+cycles per node                               25        12.5      8.33
+cycles per leaf group (64/7 nodes)            229       114       76
+16 groups                                     3,657     1,829     1,219
 largest FENCE_GUARD at full throughput        2,047     1,500     about 1,000
 ============================================= ========= ========= =========
 
-The margin of about 20% covers the uneven cost of groups (a group that
-completes H parents costs up to 7 nodes more than the average) and the
-three-cycle answer path. At one lane the register's full range (11 bits) is
-covered. A guard beyond these figures slows the walk to 16 groups per
-FENCE_GUARD + 3 cycles. The claim window also bounds how far WAIT runs ahead
-of the walk, to 128 leaves (8 KiB).
+At two lanes a guard of 1,500 leaves about 18% of the window for the uneven
+cost of groups (a group that completes H parents costs up to 7 nodes more
+than the average) and the three-cycle answer path. At three lanes the window
+covers about 1,220 cycles. The core unit bench measured 31.6 lane-cycles per
+node there with FENCE_GUARD of 1,500, above the goal of 26, so we give about
+1,000, which keeps a similar margin. At one lane the register's full range
+(11 bits) is covered. A guard beyond these figures slows the walk to 16
+groups per FENCE_GUARD + 3 cycles. The claim window also bounds how far WAIT
+runs ahead of the walk, to 128 leaves (8 KiB).
 
 After the job
 ~~~~~~~~~~~~~
 
 After completion the region stays at WAIT until software writes CTRL.RELEASE.
-The released flag lives in the configuration domain and is set and cleared as
-the interface note gives (Fence query port). A core reset keeps the saved region, so the region that the last
-job touched answers WAIT after it. The software sequence around RELEASE is
-given in the Loddon-ITR integration notes.
+The released flag lives in the configuration domain. It is set by RELEASE
+while STATUS.DONE is 1 and cleared when a job passes its checks, by either
+reset and by KEY_CLEAR. A reset of either domain alone keeps the saved
+region, so the region that the last job touched answers WAIT after it. The
+software sequence around RELEASE is given in the Loddon-ITR integration
+notes.
+
+Job-open state
+~~~~~~~~~~~~~~
+
+The configuration domain also holds a job-open flag. It is set when a job
+passes its checks and cleared by an accepted RELEASE. Like the saved region,
+it is kept through a reset of either domain alone and cleared only while
+both resets are asserted together.
+
+While job-open is set, a START runs with OLD_TREE taken as clear, whatever
+MODE.OLD_TREE holds. The hardware masks the bit as the job copies it. A job
+that ended without a release (abort, error, core reset, or completion not
+yet released) may have rewritten part of the tree under the new key, so OLD
+is no longer safe for any unclaimed leaf of it.
+
+The saved region holds one region. Software that starts a different region
+while one is open must set FENCE_BELOW and FENCE_ABOVE so that the open
+region answers WAIT, because the tracker then no longer knows it.
 
 Model check
 ~~~~~~~~~~~
 
-The fence protocol is checked in Murphi before the tracker's RTL is written,
-and ``make model`` runs the models outside CI. There are two, at the smallest
-size at which requests collide (two leaf groups under one parent, one inline
-access in flight, FENCE_GUARD of 2).
-
-- A message model of the job, the tracker and the inline engine, in which a
-  message that a state does not expect is an error.
-- A cycle model of the claim pipeline, with the two-cycle answer, the claim
-  queue and the guard count, and only the stalls that this specification
-  states.
-
-They check ownership and data (no access answered OLD meets a path that is
-being rewritten), the order of claims, reads and ancestor writes, and
-deadlock. No model has been run yet.
+The fence protocol is checked in two Murphi models, a message model and a
+cycle model, at the smallest region in which requests collide.
+``make model`` runs them outside CI. Their properties, results and fault
+variants are given in Fence protocol models. Five rules of the first version
+of this specification failed there. The guard was applied only under
+OLD_TREE, the inline bound covered only OLD answers, a restart could ask for
+OLD_TREE, a configuration reset cleared the saved region, and a failed START
+saved its empty region. The rules above are the changed ones.
 
 Clocks and crossings
 --------------------
@@ -391,7 +433,7 @@ clock      source                                                    period     
 ========== ========================================================= ========== ================================================
 core_clk   port                                                      1.176 ns   everything except the configuration domain
 cfg_clk    port, core_clk divided by two outside, rising edges       2.352 ns   ``itr_regs``, AXI4-Lite, ``irq``, saved region,
-           aligned                                                                released flag
+           aligned                                                                released flag, job-open flag
 ========== ========================================================= ========== ================================================
 
 cfg_clk comes from the controller's clock unit, so the AXI4-Lite master
@@ -405,10 +447,15 @@ exception.
   B response.
 - Events cross from core_clk to cfg_clk by edge detection of core levels. The
   rises of DONE, ERROR and KEY_VALID set IRQ_STATUS bits, and toggles mark a
-  rejected command and an accepted START.
+  rejected command and a job that passed its checks. The second toggle writes
+  the saved region and sets job-open, even during a configuration reset.
 - The core reads the configuration registers directly and copies them at
   START. The configuration domain reads STATUS, ERROR_CODE, ROOT and
   NODE_COUNT directly from core levels.
+- STATUS.BUSY is the core's busy level ORed with a flag that the
+  configuration domain sets at the START write and holds for two cfg_clk
+  cycles, until the core's own level has risen. Software that polls BUSY
+  right after START therefore never reads 0 while the command crosses.
 
 While either domain is in reset, each receiving side copies the sending side's
 toggle or level instead of comparing with it. The start or end of a reset
@@ -431,9 +478,9 @@ reset       minimum at the port   internal reset at least      what needs it
 core_rst_n  8 core_clk (9.4 ns)   7 core cycles                Every core flop clears in one cycle with the gates open. The
                                                                configuration side must see the reset at one cfg_clk edge,
                                                                which needs 3 cycles at the port.
-cfg_rst_n   8 cfg_clk (18.8 ns)   7 cfg cycles                 Every configuration flop clears in one cycle. The core sees
-                                                               the reset at every core edge, which needs 2 cycles at the
-                                                               port.
+cfg_rst_n   8 cfg_clk (18.8 ns)   7 cfg cycles                 Every configuration flop with a reset value clears in one
+                                                               cycle. The core sees the reset at every core edge, which
+                                                               needs 2 cycles at the port.
 =========== ===================== ============================ =============================================================
 
 Eight cycles leave more than twice what each domain needs. With scan_mode high
@@ -449,12 +496,19 @@ part                         core reset alone                              confi
 job                          ends, with neither DONE nor ERROR             runs on from the copies taken at START
 key, held copies, lanes      cleared                                       kept
 configuration registers      kept                                          reset values
-saved region                 kept, answers WAIT until a new job            cleared, so the region is empty
+saved region                 kept, answers WAIT until released             kept
+job-open flag                kept                                          kept
 released flag                cleared                                       cleared
 fence answers in flight      dropped, no ``fence_rsp_valid``               answered
 AXI4 transfers               dropped, with the fabric port reset alike     continue
 AXI4-Lite response in flight continues                                     dropped
 ============================ ============================================= =============================================
+
+The saved region and the job-open flag are cleared only in a cycle in which
+both internal resets are asserted together, as at power-on. A reset of one
+domain alone must not lose them, because the region of a job that it cuts
+would otherwise fall under FENCE_BELOW or FENCE_ABOVE, or a following START
+could have OLD_TREE honoured.
 
 Scan and clock gating
 ---------------------
