@@ -290,8 +290,9 @@ offset name           type fields
 0x080  NODE_COUNT     RO   nodes hashed in the current or last job
 ====== ============== ==== ====================================================
 
-Every RW register resets to 0. Writes to FENCE_BELOW or FENCE_ABOVE of the
-code 2'b11 store WAIT.
+Every RW register resets to 0. Bits that the table does not list read 0 and
+ignore writes. Writes to FENCE_BELOW or FENCE_ABOVE of the code 2'b11 store
+WAIT.
 
 STATUS
 ~~~~~~
@@ -310,7 +311,9 @@ bit   name       meaning
 BUSY, DONE, ERROR, KEY_VALID, KEY_BUSY, JOB_ERROR, CMD_ERROR, ROOT and
 NODE_COUNT are held in the core domain and read live, so an event during a
 configuration reset is not lost. DONE, ERROR, JOB_ERROR, ROOT and NODE_COUNT
-are cleared by an accepted START and by a core reset.
+are cleared by an accepted START. A core reset clears all of them. KEY_VALID
+falls when a KEY_LOAD is accepted and rises again when the new held states
+are ready, so each key load raises KEY_DONE.
 
 Error codes
 ~~~~~~~~~~~
@@ -362,14 +365,17 @@ KEY_CLEAR    job running        also: no further digest or write is issued, outs
 A job. At START the job copies MODE, REGION_BASE, TREE_HEIGHT, LEVEL_BASE[1]
 to LEVEL_BASE[H] and FENCE_GUARD; later writes to them do not affect it. The
 job first checks height, alignment and ranges in at most 64 cycles, and ends
-in ERROR without any memory access if a check fails. In a zeroing job, and
+in ERROR without any memory access if a check fails. When several checks
+fail, the first of HEIGHT, ALIGN and RANGE is reported. The RANGE check
+covers the region and the node arrays of levels 1 to H only. In a zeroing job, and
 while the job-open state is set, OLD_TREE is taken as clear. The job completes when the top node's digest is in
 ROOT and every write has its B response; STATUS then reads DONE and IRQ DONE
 is raised.
 
 Errors. On a read or write error, ABORT or KEY_CLEAR, the master stops
 issuing, waits for every outstanding read beat and write response, then ends
-the job with ERROR. The first cause is reported.
+the job with ERROR. The first cause is reported. No read or write address is
+first offered more than 4 cycles after the error response or the command.
 
 Interrupts. IRQ_STATUS bits are set when DONE, ERROR or KEY_VALID rises, or
 when a command is rejected, and stay set until written with one. An event
