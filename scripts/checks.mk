@@ -1,0 +1,82 @@
+# PROJECT CHECKS
+CHECK_DIR := build/checks
+CHECK_RESULTS ?= build/flow/results/asap7/loddon_itr/base
+CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
+# CHECK_SPEF=estimate lets a trial on a placed database estimate its parasitics,
+# and CHECK_IDEAL_CLOCKS=1 times it with ideal clocks before the clock tree.
+CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_IDEAL_CLOCKS ?= 0
+CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_LOGS ?= build/flow/logs/asap7/loddon_itr/base
+CHECK_CHAINS ?= $(CHECK_LOGS)/3_3_place_gp.log
+CHECK_THREADS ?= 4
+
+CHECK_ENV = FLOW_RESULTS=$(CHECK_RESULTS) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) CHECK_THREADS=$(CHECK_THREADS)
+OPENROAD_PYTHON = openroad -python -exit -no_splash
+OPENROAD_TCL = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+.PHONY: checks check-tracks check-loops check-clocks check-vt check-scan \
+        check-bad-inputs check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan
+
+checks: check-tracks check-loops check-clocks check-vt check-scan
+
+check-tracks:
+	$(OPENROAD_PYTHON) scripts/reserved_tracks.py $(CHECK_ODB) --report $(CHECK_DIR)/reserved_tracks.rpt
+
+check-loops:
+	$(CHECK_ENV) LOOP_REPORT=$(CHECK_DIR)/round_loop_slack.rpt $(OPENROAD_TCL) scripts/round_loop_slack.tcl
+
+check-clocks:
+	$(CHECK_ENV) CLOCK_REPORT=$(CHECK_DIR)/clock_report.rpt tclsh scripts/clock_report.tcl
+
+check-vt:
+	$(OPENROAD_PYTHON) scripts/vt_share.py $(CHECK_ODB) --report $(CHECK_DIR)/vt_share.rpt
+
+check-scan:
+	SCAN_REPORT=$(CHECK_DIR)/scan_shift.rpt scripts/scan_shift_sim.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
+
+# BAD INPUTS
+# Each target feeds one check an input that it must reject, and passes only
+# when the check fails. Reports go to build/checks/bad/.
+BAD_DIR := $(CHECK_DIR)/bad
+
+check-bad-inputs: check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan
+
+# An M7 wire on the reserved track nearest the die centre
+check-bad-tracks:
+	mkdir -p $(BAD_DIR)
+	$(OPENROAD_PYTHON) scripts/reserved_tracks.py $(CHECK_ODB) --plant-wire $(BAD_DIR)/planted_wire.odb
+	! $(OPENROAD_PYTHON) scripts/reserved_tracks.py $(BAD_DIR)/planted_wire.odb --report $(BAD_DIR)/reserved_tracks.rpt
+	@echo "check-bad-tracks: the planted wire failed the check, as it must"
+
+# A multicycle path on lane 0's round loop, then a slack floor above the period
+check-bad-loops:
+	mkdir -p $(BAD_DIR)
+	echo 'set_multicycle_path 2 -setup -from [get_cells -hierarchical {*g_lane[0]*state_q*}] -to [get_cells -hierarchical {*g_lane[0]*state_q*}]' >$(BAD_DIR)/loop_exception.sdc
+	! $(CHECK_ENV) CHECK_EXTRA_SDC=$(BAD_DIR)/loop_exception.sdc LOOP_REPORT=$(BAD_DIR)/round_loop_exception.rpt \
+	  $(OPENROAD_TCL) scripts/round_loop_slack.tcl
+	! $(CHECK_ENV) LOOP_MIN_SLACK_PS=1176 LOOP_REPORT=$(BAD_DIR)/round_loop_floor.rpt $(OPENROAD_TCL) scripts/round_loop_slack.tcl
+	@echo "check-bad-loops: the exception and the raised floor both failed the check, as they must"
+
+# cfg_clk moved 150 ps late, and a clock-path slew limit of 1 ps
+check-bad-clocks:
+	mkdir -p $(BAD_DIR)
+	printf '%s\n' 'set_clock_latency -source 150 [get_clocks cfg_clk]' 'set_max_transition -clock_path 1 [all_clocks]' >$(BAD_DIR)/clock_skew.sdc
+	! $(CHECK_ENV) CHECK_EXTRA_SDC=$(BAD_DIR)/clock_skew.sdc CLOCK_MODES=func CLOCK_CORNERS=SS \
+	  CLOCK_REPORT=$(BAD_DIR)/clock_report.rpt tclsh scripts/clock_report.tcl
+	@echo "check-bad-clocks: the late cfg_clk and the slew limit failed the check, as they must"
+
+# One flop swapped to SLVT, and an SLVT limit of 0%
+check-bad-vt:
+	mkdir -p $(BAD_DIR)
+	! $(OPENROAD_PYTHON) scripts/vt_share.py $(CHECK_ODB) --plant-slvt-flop --slvt-max-pct 0 --report $(BAD_DIR)/vt_share.rpt
+	@echo "check-bad-vt: the SLVT flop and the 0% limit failed the check, as they must"
+
+# Lane 0's state clock gate with its test enable tied low, so that its flops
+# stop shifting while the chains stay whole
+check-bad-scan:
+	mkdir -p $(BAD_DIR)
+	sed '/g_lane\[0\]\.u_lane\.u_state_gate\.u_icg/,/;/ s/\.SE([^)]*)/.SE(1'\''b0)/' $(CHECK_NETLIST) >$(BAD_DIR)/gate_closed.v
+	! cmp -s $(CHECK_NETLIST) $(BAD_DIR)/gate_closed.v
+	! SCAN_WORK=$(BAD_DIR)/scan SCAN_REPORT=$(BAD_DIR)/scan_shift.rpt scripts/scan_shift_sim.sh $(BAD_DIR)/gate_closed.v $(CHECK_CHAINS)
+	@echo "check-bad-scan: the closed clock gate failed the shift simulation, as it must"
