@@ -213,7 +213,11 @@ module itr_level_assembler (
   // The half buffer is qualified by the full flags, so it has no reset.
   always_ff @(posedge clk) begin
     if (read_q) begin
-      half_q[128 * read_pair_q[0] +: 128] <= lb_rdata;
+      if (read_pair_q[0]) begin
+        half_q[255:128] <= lb_rdata;
+      end else begin
+        half_q[127:0] <= lb_rdata;
+      end
     end
   end
 
@@ -250,7 +254,11 @@ module itr_level_assembler (
       entry_q <= '0;
     end else if (job_pop) begin
       entry_q <= entry_q + 7'd1;
-      entry_levels_q[3 * entry_q[5:0] +: 3] <= job_head[5:3];
+      for (int i = 0; i < 64; i++) begin
+        if (entry_q[5:0] == 6'(i)) begin
+          entry_levels_q[3 * i +: 3] <= job_head[5:3];
+        end
+      end
     end
   end
 

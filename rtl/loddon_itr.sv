@@ -1,6 +1,6 @@
 // Loddon-ITR integrity-tree rebuild engine.
 module loddon_itr #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
