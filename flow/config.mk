@@ -1,0 +1,65 @@
+export DESIGN_NAME     = loddon_itr
+export DESIGN_NICKNAME = loddon_itr
+export PLATFORM        = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_FLOW = $(PROJECT_DIR)/flow
+
+# SYNTHESIS
+export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_FLOW)/flow.sdc
+
+# Mapping at the slow corner, without the kit's adder map and with one ABC
+# pass. SLVT is kept out of mapping (flow.mk) and left to timing repair.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# TIMING CORNERS
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(PROJECT_FLOW)/parasitics.tcl
+
+# FLOORPLAN
+# From 'floorplan.py size' on the LANES = 1 netlist: 6,269 um2 of cells and
+# 7,629 um2 of macros would fill 45% of a 194 um wide core, but the south
+# band (four 64x256 macros, two 22 um channels, halos and 14 um of rows
+# between the pairs) needs 195.5 um, so the core starts at 44.3%. The die
+# width is 0.192 n + 0.032 um (n = 1030), so the reserved M7 tracks line up
+# with the top level's in either orientation.
+export DIE_AREA  = 0 0 197.792 164.700
+export CORE_AREA = 1.080 2.160 196.668 162.540
+
+export POST_FLOORPLAN_TCL  = $(PROJECT_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL             = $(PROJECT_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_FLOW)/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/global_place_post.tcl
+export SCAN_CHAINS           = 16
+
+# CLOCK TREE
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_FLOW)/cts_post.tcl
+export SRAM_CLOCK_LEVELS      = 3
+export HOLD_SLACK_MARGIN      = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

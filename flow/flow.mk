@@ -1,0 +1,56 @@
+# PHYSICAL FLOW
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/loddon_itr/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/loddon_itr/base
+
+# DFFHQx4 has no scan twin, SLVT flops and latches are kept out so that
+# sequential cells stay LVT, and the platform's own list is repeated.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* \
+                DFF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_SL
+
+# Mapping takes LVT only. SLVT enters through timing repair, which keeps its
+# share far below the limit of 35%.
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+# The platform sets MAKE_TRACKS and DONT_USE_CELLS unconditionally, so only
+# the command line overrides them.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+       MAKE_TRACKS=$(CURDIR)/flow/tracks.tcl
+
+.PHONY: synth floorplan place cts route final check-floorplan flow-clean
+
+# ORFS copies flow.sdc at synthesis and tracks no file that it sources, so a
+# change to the constraints reloads the netlist with them.
+FLOW_SDC = flow/flow.sdc $(wildcard constraints/*.sdc constraints/*.tcl)
+
+synth:
+	$(ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' synth
+	@if [ -n "$$(find $(FLOW_SDC) -newer $(FLOW_RESULTS)/1_synth.sdc)" ]; then \
+	  $(ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-1_synth; \
+	fi
+
+floorplan: synth
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' floorplan
+
+place: floorplan
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' place
+	$(MAKE) --no-print-directory check-floorplan
+
+cts: place
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' cts
+
+route: cts
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' route
+
+final: route
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' finish
+
+check-floorplan:
+	openroad -python -exit -no_splash scripts/check_floorplan.py \
+	  $(FLOW_RESULTS)/3_place.odb flow/config.mk
+
+# Restart from a stage: make flow-clean STAGE=place removes it and all after it.
+flow-clean:
+	$(ORFS) clean_$(STAGE)

@@ -1,0 +1,2 @@
+source $::env(PROJECT_FLOW)/scan_stitch.tcl
+source $::env(PROJECT_FLOW)/checks.tcl
