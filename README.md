@@ -1,0 +1,85 @@
+# Loddon-ITR
+
+Loddon-ITR is the integrity-tree rebuild engine of a confidential memory
+controller. After a warm reset with a new key, or after a memory hot-add, it
+rebuilds the Bonsai Merkle tree of one protected region bottom-up with
+KMAC128 digests and returns the root, while the inline integrity engine keeps
+serving traffic outside the part being rebuilt. It is one flat ASAP7 block,
+`loddon_itr`, with one Keccak-f[1600] hash lane (one round per clock), six
+SRAM macros, a 512-bit AXI4 master, a fence port for the inline engine, a
+key sideload port and AXI4-Lite registers. The controller carries four
+instances, one per DDR5 channel.
+
+![Placed block, one lane](runs/placement.png)
+
+The block is **not signed off**. The RTL, testbench and constraints are
+complete and the block is placed at its targets; the clock tree, routing and
+the whole sign-off run are still open (see "Status").
+
+## Targets and results
+
+| item | target | measured | run |
+|---|---|---|---|
+| core_clk | 1,176 ps at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | placed WNS +206 ps, TNS 0 (ideal clocks) | runs/first_placement.rst, LANES = 1 |
+| round loop, state to state | no exception, one round per clock | +532 ps at placement | runs/first_placement.rst |
+| cfg_clk | core_clk / 2, synchronous | generated clock in both SDCs | constraints/ |
+| throughput | at most 26 lane cycles per node | 25.2 (12,908 cycles, 512 nodes, 1 lane) | sign-off bench, workload run |
+| placed cells | about 50,000 | 44,164 placed before the clock tree; see runs/first_synthesis.rst | runs/first_placement.rst |
+| cells, ceiling | 100,000 | 46,498 at synthesis | runs/first_synthesis.rst |
+| outline | 1.2:1 at 45% utilization, width 0.192 n + 0.032 um | see flow/config.mk and runs/first_placement.rst | make place |
+| reserved M7 tracks | empty | 0 violations on the placed database (no signal routing yet) | make check-tracks |
+| port budgets | AXI4 590 ps, fence 410, key 530, AXI4-Lite 1,060 of 2,353 | SDC passes signoff's early check | CI, `make early` |
+| SLVT share | at most 35% of cells | under 1% at the clock tree | make check-vt |
+| static IR drop | 2% per rail | not run | |
+| setup and hold at SS and FF, both modes | no violation | not run on a routed layout | |
+
+Figures at placement use estimated parasitics and ideal clocks. The SRAM
+models have typical timing only, so every figure that crosses an SRAM is an
+estimate. The block is flat, so sign-off's timing is the flat timing.
+
+## Status
+
+- Closed: specification, interface, plan review, fence models, reference
+  model, RTL at full size with LANES = 1, testbench passing with the mutant
+  bar met, constraints for `func` and `shift`, floorplan, pins, power grid,
+  scan insertion and stitching, placement.
+- Open: clock tree with hold repair, routing (the first global routes
+  overflowed in the read-staging channel), GDS, LEF, Liberty views and the
+  whole sign-off run. The open items stand in `signoff/pending`.
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off;
+only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
+platform, OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog,
+Python 3 with pytest and pycryptodome (tests/requirements.txt), and rumur
+(Debian package) for the fence models.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `.ci/run` | installs the packages and runs the test command below |
+| `make ci` | test command: reference model tests, bench and mutants through sign-off, four-state check, flow through placement, early sign-off on the placed database, floorplan and scan checks; ends with `N passed, N failed` |
+| `make model` | Murphi fence models with their fault variants (outside CI) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in build/flow |
+| `make checks` | own checks: reserved tracks, round-loop slack, clock arrivals, Vt share, scan shift |
+| `make bench` | `signoff run signoff/loddon_itr.toml --only lock,design,bench` |
+
+Make `build/` a link to a folder outside the checkout if the disk is small.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| sim/ | simulation models of the two SRAM macros and the clock-gate cell |
+| tb/ | top-level testbench and the four-state check |
+| model/ | Python reference model and the Murphi fence models |
+| tests/ | model tests, unit benches, generated cases, scan shift bench |
+| constraints/ | SDC for `func` and `shift` |
+| flow/ | ORFS configuration and Tcl and Python hooks by stage |
+| scripts/ | CI driver and the project's own checks |
+| signoff/ | sign-off configuration, locked limits, pending list |
+| doc/ | specification, interface, integration notes, plan review, fence models |
+| runs/ | run records and the layout picture |
