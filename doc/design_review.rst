@@ -15,7 +15,9 @@ accesses per cycle, the level-buffer addressing is consistent, and the round
 loop, SRAM paths, port budgets and 2% drop close on paper.
 
 The fence models have run, and their results are given in Fence protocol
-models. A check marked planned has not run.
+models. The testbench runs named below pass in sign-off's bench on the RTL and
+on the synthesized netlist, at LANES = 1. A check marked not yet tested has
+not run.
 
 First review
 ------------
@@ -39,16 +41,18 @@ First review
        the inline engine must complete an access answered OLD, write response
        included, within FENCE_GUARD cycles of the answer. M2 widens this to
        NEW answers.
-     - Cycle model, pipeline fault 1 (run). Testbench query in the cycle
-       before a claim (planned).
+     - Cycle model, pipeline fault 1 (run). Testbench fence run: group 0 is
+       queried in every cycle, so the last query before the claim is answered
+       OLD or NEW and the next one WAIT, and a read issued within FENCE_GUARD
+       of such an answer fails (guards 1, 5, 20 and 40).
    * - R2
      - The region answered NEW at completion, before software had installed
        the new root in the inline engine, so every access in that window
        failed verification.
      - serious
      - The region stays at WAIT after completion until CTRL.RELEASE.
-     - Message model, fault 2 (run). Testbench queries between DONE and
-       RELEASE (planned).
+     - Message model, fault 2 (run). Testbench fence run: queries on the
+       region between DONE and RELEASE must answer WAIT, and NEW after it.
    * - R3
      - A restart after an abort, an error or a core reset answered OLD for
        unclaimed leaves whose ancestors had already been rewritten under the
@@ -57,8 +61,9 @@ First review
      - OLD only while MODE.OLD_TREE is set, and restarts run with it clear,
        which M3 enforces in hardware. The region and the job state that the
        fence needs are kept in the configuration domain.
-     - Cycle model, pipeline fault 4 (run). Testbench abort and restart
-       (planned).
+     - Cycle model, pipeline fault 4 (run). Testbench fence run: ABORT, a
+       read error, a write error and a core reset of OLD_TREE jobs, each
+       followed by a restart. Errors run: restart after errors.
    * - R4
      - A core reset alone cut an AXI burst. The fabric still held the rest of
        it, and the next job's first transfers were misaligned.
@@ -66,8 +71,9 @@ First review
      - The fabric's AXI4 port is reset with core_rst_n, as the integration
        notes require. The testbench's memory model drops outstanding
        transfers on that reset.
-     - Message model, fault 3 (run). Testbench core reset in mid-burst, then
-       a full job whose root matches the model (planned).
+     - Message model, fault 3 (run). Testbench resets run: a core reset with
+       a read burst partly delivered and a write outstanding, then a full job
+       whose root and writes match the model.
    * - R5
      - A toggle pair was left unequal after a reset of the sending domain, so
        the end of the reset read as DONE or START. A zeroing START from reset
@@ -75,8 +81,11 @@ First review
      - serious
      - While the sending domain is in reset the receiver copies its toggle.
        S5 widens this to either domain.
-     - Testbench resets of each domain alone after an odd and an even number
-       of events, in each cycle of a crossing (planned).
+     - Testbench resets run: each domain alone, and both, at the minimum
+       length after one and after two rounds of commands and events.
+       Crossing run: the reset falls in each core cycle from 7 before a
+       KEY_LOAD or START write to 12 after it. A reset in each cycle of an
+       event crossing is not yet tested.
    * - R6
      - Key material stayed in idle lanes after KEY_CLEAR or a core reset. The
        permutation is invertible, so a lane state shifted out gives the held
@@ -85,14 +94,19 @@ First review
      - Lanes load zeros after their last node. KEY_CLEAR and a core reset
        clear every lane and held copy with the gates open, and scan_mode
        rises only after a core reset.
-     - Shift simulation that unloads the chains after KEY_CLEAR and finds
-       every lane and held bit zero (planned).
+     - Not yet tested. The shift simulation flushes a pattern through the
+       chains but does not unload them after KEY_CLEAR. The hash unit's unit
+       bench, outside CI, checks in RTL that every lane and held copy is zero
+       after KEY_CLEAR and reset.
    * - R7
      - START accepted a region or a level array that passed 2^40 or overlapped
        another. The address wrapped and a zeroing job cleared low memory.
      - minor
      - START ends in ERROR with RANGE on such ranges.
-     - Testbench job of height 8 at the top of the address space (planned).
+     - Testbench limits run: a job of height 8 whose region ends at 2^40
+       reads 12 leaf groups and is aborted, a level array that ends at 2^40
+       completes, and ranges past 2^40 or overlapping end in RANGE. A whole
+       job of height 8 is not yet tested.
    * - R8
      - Choosing LANES by the cell count nearest 50,000, from estimates that
        left out hold and tree buffers, picked three lanes, which did not fit
@@ -101,7 +115,10 @@ First review
      - Estimates corrected to about 52,000 cells at two lanes and 65,000 at
        three. LANES and the outline are set from the trial synthesis and
        placement.
-     - Trial synthesis and placement record in runs/ (planned).
+     - First synthesis: 46,498, 63,566 and 80,658 cells at one, two and
+       three lanes. After the tree and hold repair, 74,662 at two lanes
+       (cts1) and 50,463 at one lane (cts3). LANES is set to 1, nearest
+       50,000, and the outline is sized for it.
    * - R9
      - The throughput figure failed at three lanes when the window was not a
        multiple of LANES or the printout was rounded, and a hard-coded lane
@@ -109,35 +126,47 @@ First review
      - minor
      - The figure is taken over a whole multiple of LANES nodes, and the lane
        count is read from the ID register.
-     - Sustained workload in every CI run (planned).
+     - Testbench workload run, in every CI run: 12,908 cycles for 512 nodes
+       at one lane, 25.2 lane cycles per node, with the lane count read from
+       the ID register. The window at two and three lanes is not yet tested.
    * - R10
      - One held state shared by all lanes sent 1,600 nets across the lane
        boundary and needed a band 36 um high.
      - serious
      - Each lane keeps its own held copy, and only the 584-bit message
        crosses, in a band of about 13 um.
-     - Placement congestion map and layout picture (planned).
+     - First placements, Congestion, and the layout picture of place3. At
+       one lane no held state crosses a lane boundary, and no overflow lies
+       outside the read-staging channel. Global routing still overflows in
+       that channel (Runs, 2,602 at cts3).
    * - R11
      - South channels of 30 um did not fit, and pins at two-track spacing need
        about 50 um of edge per 512-bit bus.
      - serious
      - Channels of 22 to 24 um, with each bus's pins spread over about 50 um
        centred on its channel and turning in above the macros' bottom 13 um.
-     - Global-route overflow map of the south band (planned).
+     - First placements and First clock trees, Congestion. The channels are
+       22.05 um. Global routing still overflows in and beside the
+       read-staging channel (Runs, 7,832 at cts1 and 2,602 at cts3), with
+       none in the write-back channel. Open.
    * - R12
      - With the two clock trees built apart, the configuration copied at
        START failed hold by about 130 ps on some 400 bits.
      - serious
      - The cfg_clk tree is delayed until its mean arrival is within 30 ps of
        core_clk's at SS and FF.
-     - Script reporting both trees' arrivals at each corner (planned).
+     - ``scripts/clock_report.tcl`` on the clock-tree databases (Runs). The
+       mean arrivals are 2 ps apart at SS and 5 ps at FF (First clock trees).
+       The routed runs are still open.
    * - R13
      - On a mirrored copy the reserved M7 tracks missed the top level's when
        the die width was not aligned.
      - minor
      - The die width is 0.192 n + 0.032 um and the placement x a multiple of
        0.192 um.
-     - Reserved-track report on the routed database (planned).
+     - ``scripts/reserved_tracks.py`` on the placed database (Runs), with a
+       die 0.192 x 1030 + 0.032 um wide. The report on the routed database is
+       still open.
 
 Second review
 -------------
@@ -158,17 +187,21 @@ Second review
      - serious
      - A leaf group is read only when write-back entries are reserved for
        every parent line that it completes.
-     - Testbench write stall of 10,000 cycles in mid-job at height 8,
-       root against the model, with an assertion on level-buffer slot reuse
-       (planned).
+     - Testbench stall run: writes held for 12,000 cycles from the third
+       parent write of a height-3 job, root and writes against the model,
+       with an RTL assertion on write-back entry reuse. At one lane the run
+       took 15,038 cycles for 585 nodes, about the time without a stall, so
+       the stall is not shown to fill the write-back buffer. Height 8 and an
+       assertion on level-buffer slot reuse are not yet tested.
    * - S2
      - Skew between the core_clk and cfg_clk ports was not budgeted, and it
        adds directly to the arrival difference on every crossing path.
      - serious
      - A maximum port skew of 20 ps, added as inter-clock uncertainty. The
        top level must check it at SS and FF, as the integration notes state.
-     - Timing sign-off at SS and FF with the inter-clock uncertainty
-       (planned).
+     - Placement and clock-tree timing at SS and FF with the inter-clock
+       uncertainty (Runs). Sign-off timing on a routed database has not yet
+       run.
    * - S3
      - After a core reset the fence took the region from registers that
        software may have rewritten since START, and protected the wrong
@@ -177,9 +210,10 @@ Second review
      - Copies of base and height in the configuration domain, saved from each
        job that passes its checks (M5), not writable by software, and used
        whenever no job walks.
-     - Cycle model, pipeline fault 5 (run). Testbench that rewrites
-       REGION_BASE during a job, resets the core and checks the answers
-       against the saved region (planned).
+     - Cycle model, pipeline fault 5 (run). Testbench resets run:
+       REGION_BASE, TREE_HEIGHT, MODE and FENCE_GUARD rewritten during a job,
+       then a core reset. The job's reads keep their guard of 2,047, the saved
+       region answers WAIT, and the moved range answers FENCE_ABOVE.
    * - S4
      - The throughput budget left out FENCE_GUARD. With each claim made just
        before its read, every leaf group waited the whole guard.
@@ -187,21 +221,26 @@ Second review
      - Claims run up to 16 groups ahead of reads, each with its own guard
        time. Full throughput holds up to FENCE_GUARD of 1,500 cycles at two
        lanes and about 1,000 at three.
-     - Sustained workload with FENCE_GUARD of 1,500 at two lanes (planned).
+     - Testbench workload run: FENCE_GUARD of 1,500 at one lane, 25.2 lane
+       cycles per node. Two lanes are not yet tested.
    * - S5
      - A reset of the receiving domain alone created a false event.
      - serious
      - The receiver copies the toggle while either domain is in reset, and
        STATUS is taken from core-domain levels.
-     - Testbench reset of the receiving domain alone after an odd and an even
-       number of events (planned).
+     - Testbench resets run: each domain alone after one and after two rounds
+       of commands and events. The reset sets no IRQ_STATUS bit, and a
+       configuration reset leaves STATUS and ERROR_CODE as they were.
+       Crossing run: resets in each cycle of a command crossing.
    * - S6
      - KEY_LOAD and KEY_CLEAR during a job were undefined. A key change in
        mid-walk builds a tree under two keys.
      - serious
      - KEY_LOAD is rejected with CMD_ERROR BUSY. KEY_CLEAR aborts the job
        with ERROR KEY_CLEARED and clears the key at once.
-     - Testbench with each command in mid-job (planned).
+     - Testbench keys run: KEY_LOAD and START during a job end in CMD_ERROR
+       BUSY and the job completes. KEY_CLEAR during a job ends it in ERROR
+       KEY_CLEARED, and a START after it reports NO_KEY.
 
 Fence model findings
 --------------------
@@ -224,6 +263,8 @@ Fence model findings
        zero write of a leaf group in a zeroing job. It costs
        3 + FENCE_GUARD cycles once per job.
      - Cycle model, pipeline fault 2 (run). Zeroing jobs are not modelled.
+       Testbench zeroing run: the zero write of group 0 waits out the answers
+       given from FENCE_BELOW and FENCE_ABOVE before START.
    * - M2
      - With the inline bound on OLD answers only, a START after a release met
        an access answered NEW in the START cycle that was still open at the

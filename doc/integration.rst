@@ -74,9 +74,9 @@ ARREGION, AWREGION   4'b0000
 - ``m_axi_rready`` and ``m_axi_bready`` stay high whenever the core is out of
   reset, so the fabric never needs to hold a response.
 - Bursts never cross a 512-byte boundary.
-- At two lanes a sustained rekey reads about 3.8 GB/s and writes about
-  0.5 GB/s. A zeroing job writes about 4.4 GB/s and reads nothing. Three
-  lanes take half as much again.
+- At one lane, as built, a sustained rekey reads about 1.9 GB/s and writes
+  about 0.27 GB/s. A zeroing job writes about 2.2 GB/s and reads nothing.
+  Two lanes would double these figures and three would triple them.
 
 Inline engine
 -------------

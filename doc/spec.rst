@@ -36,11 +36,24 @@ clock gates and reset synchronizers sit behind wrappers (``itr_sram_64x256``,
 ``itr_sram_256x64``, ``itr_clock_gate``, ``itr_reset_sync``).
 
 The lane count LANES is the only parameter of the top level. It may be 1 to 3
-and is planned at 2. The ID register reports it to software and to the
-testbench. LANES is set from the trial synthesis and placement, to bring the
-placed cell count nearest 50,000. The placed count includes the clock tree and
-the hold buffers (about five on each SRAM input and about 0.3 per scan flop),
-so we estimate about 52,000 cells at two lanes and 65,000 at three.
+and is set to 1. The ID register reports it to software and to the testbench.
+LANES was chosen from the trial synthesis and placement, as the count that
+brings the placed cells nearest 50,000 once the clock tree and the hold
+buffers are in. The standard cells counted as follows.
+
+===== =========== ============================== ======================
+LANES synthesis   after the tree and hold repair run
+===== =========== ============================== ======================
+1     46,498      50,463                         First synthesis, cts3
+2     63,566      74,662                         First synthesis, cts1
+3     80,658      not placed                     First synthesis
+===== =========== ============================== ======================
+
+The placed counts leave out taps and end caps. Hold repair added 11,560
+cells at two lanes (cts1), far more than the five per SRAM input and 0.3 per
+scan flop first assumed. The one-lane tree came later, with the SRAM clocks
+taken three tree levels up and the kit's HB hold buffers allowed, and its
+repair added 4,041 (First clock trees, Hold buffers).
 
 Hashing
 -------
@@ -99,8 +112,8 @@ with key byte 0 in bits 7:0.
 
 An accepted KEY_LOAD samples the combined key and runs the two prefix
 permutations on every lane at once, in about 50 core cycles. Each lane then
-writes S into its own held copy. One shared copy would send 1,600 nets across
-every lane boundary, so each lane keeps its own.
+writes S into its own held copy. With more than one lane, a shared copy would
+send 1,600 nets across every lane boundary, so each lane keeps its own.
 
 No key material may stay in an idle lane, because the permutation is
 invertible and a lane state that is shifted out gives S.
@@ -143,8 +156,9 @@ i + LANES and so on), so digests leave in issue order. A short queue of (level, 
 assembler where each digest belongs.
 
 A lane thus takes a node every 25 cycles, and the block sustains one node
-every 25/LANES cycles, inside the limit of 26/LANES. That is 12.5 cycles at
-two lanes (about 68 M nodes/s) and 8.33 cycles at three.
+every 25/LANES cycles, inside the limit of 26/LANES. At one lane that is
+25 cycles, or about 34 M nodes/s. Two lanes would give 12.5 cycles and three
+8.33.
 
 Each lane's round loop runs from the state register through theta, rho, pi,
 chi and iota and the load multiplexer back to the state register. It is about
@@ -175,6 +189,9 @@ The sustained workload of the testbench prints ``FIGURE window_cycles`` and
 ``FIGURE lanes`` as read from the ID register. The goal is
 window_cycles x lanes / window_nodes of at most 26.
 
+The workload run of the testbench (seed 1) measured 12,908 cycles for 512
+nodes at one lane, which is 25.2 lane cycles per node.
+
 Tree walk
 ---------
 
@@ -182,8 +199,8 @@ A region has 8^H leaves, H from 1 to 8, from REGION_BASE. Level k holds
 8^(H-k) nodes, and level H is the single top node. The leaves form 8^(H-1)
 leaf groups of eight, and group g lies at REGION_BASE + 512 g. A completed job
 hashes (8^(H+1) - 1)/7 nodes, which is 9 at H = 1 and 19,173,961 at H = 8, and
-NODE_COUNT ends at that figure. At two lanes a job of height 8 takes about
-240 M cycles (0.28 s).
+NODE_COUNT ends at that figure. At one lane a job of height 8 takes about
+480 M cycles (0.56 s).
 
 The walk is post-order over sibling groups.
 
@@ -258,9 +275,9 @@ level buffers     2 x ``fakeram_256x64``   512 digests, 8 levels x 64 slots, ban
 ================= ======================== ============================================== ======================================
 
 Staging holds eight groups in flight, so full throughput holds up to
-64 x 25/LANES cycles of read latency. That is 800 cycles at two lanes and
-about 530 at three. The testbench's memory model uses read latencies up to 400
-cycles.
+64 x 25/LANES cycles of read latency. That is 1,600 cycles at one lane, 800
+at two and about 530 at three. The testbench's memory model uses read
+latencies up to 400 cycles.
 
 A macro's read data is valid only in the cycle after the read, and its output
 is unknown after a cycle without a read, so every reader captures the data in
@@ -374,13 +391,15 @@ cycles per leaf group (64/7 nodes)            229       114       76
 largest FENCE_GUARD at full throughput        2,047     1,500     about 1,000
 ============================================= ========= ========= =========
 
-At two lanes a guard of 1,500 leaves about 18% of the window for the uneven
-cost of groups (a group that completes H parents costs up to 7 nodes more
-than the average) and the three-cycle answer path. At three lanes the window
-covers about 1,220 cycles. The core unit bench measured 31.6 lane-cycles per
-node there with FENCE_GUARD of 1,500, above the goal of 26, so we give about
-1,000, which keeps a similar margin. At one lane the register's full range
-(11 bits) is covered. A guard beyond these figures slows the walk to 16
+At one lane the window of 16 groups covers 3,657 cycles, so the register's
+full range (11 bits) keeps full throughput. The workload run used a guard of
+1,500 at one lane and measured 25.2 lane cycles per node. At two lanes a
+guard of 1,500 leaves about 18% of the window for the uneven cost of groups
+(a group that completes H parents costs up to 7 nodes more than the average)
+and the three-cycle answer path. At three lanes the window covers about 1,220
+cycles. The core unit bench measured 31.6 lane cycles per node there with
+FENCE_GUARD of 1,500, above the goal of 26, so we give about 1,000, which
+keeps a similar margin. A guard beyond these figures slows the walk to 16
 groups per FENCE_GUARD + 3 cycles. The claim window also bounds how far WAIT
 runs ahead of the walk, to 128 leaves (8 KiB).
 
@@ -517,13 +536,15 @@ Each lane has two clock gates (``itr_clock_gate`` around the kit's
 ``ICGx1_ASAP7_75t_L``). One is on the state register and opens while a node
 is in flight and during a key load, a clear or a reset. The other is on the
 held copy and opens at the end of a key load, for a clear and during reset.
-Idle lanes therefore do not toggle. The lanes hold about two thirds of all
-flops, and nothing else is gated.
+Idle lanes therefore do not toggle. At one lane the lane holds 3,200 of the
+9,025 flops at synthesis (First synthesis), and nothing else is gated.
 
-Scan is full scan in 16 chains, stitched after placement. At two lanes there
-are about 10,000 flops, about 630 per chain, and about 830 per chain at three
-lanes. A lockup latch is placed wherever a chain passes from one clock to the
-other. The SRAMs are not in the chains.
+Scan is full scan in 16 chains, stitched after placement. At one lane the
+chains hold 563 or 564 flops each, against 764 or 765 at two lanes (First
+placements), and about 970 at three lanes by the synthesis count. A lockup
+latch is placed wherever a chain passes from one clock to the other. Each
+domain's flops are ordered on a serpentine of their own, so only one chain
+changes clock and one latch is needed. The SRAMs are not in the chains.
 
 - In shift mode both clock ports run at 200 MHz from the tester and scan_en
   is high.
@@ -540,33 +561,53 @@ Floorplan
 ---------
 
 The floorplan follows the data flow. The 512-bit buses come in at the south
-edge, go through the staging and write-back macros, meet in the node loader
-and fan out as one 584-bit message to every lane. Digests go east to the level
-buffers, which feed the write-back pair below them.
+edge, go through the staging and write-back macros and meet in the node
+loader, which sends one 584-bit message north to the lane. Digests go east to
+the level buffers, which feed the write-back pair below them.
+``flow/floorplan.py`` sizes the die and places the macros and pins by these
+rules.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-============================================== =============
-item                                           area (um2)
-============================================== =============
-two lanes with their held copies (estimate)    4,800
-hold buffers (estimate)                        650
-other logic and clock tree (estimate)          2,550
-standard cells                                 8,000
-4 x ``fakeram7_64x256`` (33.250 x 46.800 um)   6,224
-2 x ``fakeram_256x64`` (16.720 x 42.000 um)    1,404
-total                                          15,629
-core at 45% utilization                        34,730
-============================================== =============
+The six macros take 7,629 um2 (four ``fakeram7_64x256`` of 33.250 x 46.800 um
+and two ``fakeram_256x64`` of 16.720 x 42.000 um). With the one-lane netlist
+of the first synthesis they make 13,707 um2, which at 45% utilization needs a
+core of 30,460 um2, about 191 um wide at 1.2:1. The south band is wider than
+that, so it sets the width:
 
-The die is 208.736 x 174.150 um (1.199:1). Its width is 0.192 x 1087 + 0.032
-um, as the reserved M7 tracks require, and its height is 645 rows of
-0.270 um. The core is inset by 2.160 um on every side (8 rows, 40 sites), so
-that macros placed on the core edge have their M4 pins on tracks. The core is
-204.416 x 169.830 um, which is 34,716 um2 and 45.0% utilization. The trial
-synthesis and placement fix the cell area, and the outline is fixed at RTL
-freeze. Three lanes add about 2,400 um2 and would need a larger outline.
+=========================================== ==========
+south band                                  width (um)
+=========================================== ==========
+four 64x256 macros                          133.000
+two channels of 22.046 um                   44.092
+halos of 2.160 um beside the gap            4.320
+rows between the pairs, at least            14.000
+one site each side for snapping             0.108
+total                                       195.520
+=========================================== ==========
+
+The die is 197.792 x 164.700 um (1.201:1). Its width is 0.192 x 1030 + 0.032
+um. The reserved M7 tracks require a width of this form, and n = 1030 is the
+smallest whose core holds the band. The height follows from the
+aspect ratio. The core is inset by 2.160 um at the south and north
+edges (8 rows, and a whole number of M4 pitches, so that macros on the core
+edge have their M4 pins on tracks) and by 1.080 um at the west. Snapping the
+core width to the site grid leaves 1.124 um at the east. The core is
+195.588 x 160.380 um (594 rows), which is 31,368 um2.
+
+====================================== =========== ================= ===========
+stage (run)                            cells (um2) with macros (um2) utilization
+====================================== =========== ================= ===========
+synthesis, one lane (First synthesis)  6,078       13,707            43.7%
+placed (place3)                        6,886       14,515            46.3%
+after the tree and hold repair (cts3)  7,646       15,275            48.7%
+====================================== =========== ================= ===========
+
+The placed areas include 3,369 taps and end caps. Utilization starts below
+45% because the south band, not the cell area, sets the width. Each further
+lane adds about 2,500 um2 at synthesis and would need a larger outline, so a
+change of LANES must be made before RTL freeze, when the outline is fixed.
 
 Pins
 ~~~~
@@ -583,8 +624,10 @@ east   none      0
 Pins are no closer than two tracks (0.096 um) apart. The R pins are spread
 over about 50 um centred on the staging channel and the W pins over about
 50 um centred on the write-back channel. The AR, AW and B pins lie between
-the two macro pairs. The west pins lie beside the fence tracker and the key
-entry, and the north pins are centred on the registers.
+the two macro pairs. The west pins start 8 um above the staging macros, with
+the two key shares interleaved bit by bit. On the north edge the clocks and
+resets are in the middle, the scan pins to the west and the AXI4-Lite pins
+and ``irq`` to the east.
 
 South band
 ~~~~~~~~~~
@@ -596,56 +639,61 @@ placed MY and the east one R0, so both pin sides face the channel.
 =============== ===================== ================== =============
 instance        macro                 lower left (um)    orientation
 =============== ===================== ================== =============
-staging 0       ``fakeram7_64x256``   2.160, 2.160       MY
-staging 1       ``fakeram7_64x256``   58.410, 2.160      R0
-write-back 0    ``fakeram7_64x256``   117.076, 2.160     MY
-write-back 1    ``fakeram7_64x256``   173.326, 2.160     R0
-level bank 0    ``fakeram_256x64``    189.856, 63.024    R0
-level bank 1    ``fakeram_256x64``    189.856, 105.024   R0
+staging 0       ``fakeram7_64x256``   1.080, 2.160       MY
+staging 1       ``fakeram7_64x256``   56.376, 2.160      R0
+write-back 0    ``fakeram7_64x256``   108.122, 2.160     MY
+write-back 1    ``fakeram7_64x256``   163.418, 2.160     R0
+level bank 0    ``fakeram_256x64``    179.948, 48.960    R0
+level bank 1    ``fakeram_256x64``    179.948, 90.960    R0
 =============== ===================== ================== =============
 
-These are starting positions. The placement script snaps them to the
-placement grid and keeps the pins on M4 tracks.
+The floorplan script computes these from the core outline. The two macros of
+a pair are 55.296 um apart (1,024 sites), and the level banks' y is kept on
+the M4 pitch.
 
-- The channel width C and the gap G between the pairs share
-  204.416 - 4 x 33.25 = 71.4 um, and G must keep at least 14 um of rows. C is
-  therefore at most 28.7 um. We take 23 um, which leaves a gap of 25.4 um for
-  the job controller and the AR, AW and B registers.
+- The two channels and the gap between the pairs share
+  195.588 - 4 x 33.25 = 62.588 um. Channels of 22.046 um leave a gap of
+  18.496 um, or 14.176 um of rows inside the halos, for the job controller
+  and the AR, AW and B registers.
 - A channel has 59 vertical tracks per um on M3, M5 and the free M7 tracks,
-  about 1,360 in 23 um. Above the read-data pins it carries the 512 read-data
-  nets north to the loader and the roughly 240 pin nets that land under it,
-  which is about 55% of the tracks. The rest of the channel holds the AXI
-  register slice of its bus.
+  about 1,300 in 22 um. Above the read-data pins it carries the 512 read-data
+  nets north to the loader and the roughly 230 pin nets that land under it,
+  which is about 57% of the tracks (estimate). The rest of the channel holds
+  the AXI register slice of its bus.
 - The pin nets that land over a macro run north on M5 and M7 and turn into
   the channel on M6 above the bottom 13 um, where the read data escapes.
 - The parent line reaches the write-back macros over the macro tops on M6,
   not up the channel.
 - Every macro is flush with a core edge or keeps at least 14 um of rows to the
-  next macro, so that taps reach every row. The level banks sit 14.06 um above
-  the write-back pair.
+  next macro, so that taps reach every row. The level banks stand on
+  write-back 1 at the east core edge.
 
-Loader, message band and lanes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The read-staging channel does not route yet. The global route after the tree
+stops with 2,602 overflow at one lane (cts3), all of it below y = 25 um in and
+beside that channel, and none in the write-back channel. About 150 read-data
+pins land under each staging macro, and the global router turns them into
+the channel low on M6, among the macro's own pins and the R register's
+wiring (First clock trees, Congestion).
 
-========================= ================ =========================================================
-band                      y (um)           content
-========================= ================ =========================================================
-macros                    2.2 to 49.0      staging and write-back pairs, channels, job controller
-loader                    49.0 to 62.0     node loader, between the two channel heads
-message band              62.0 to 75.0     the 584-bit message to every lane, buffers only
-lanes                     75.0 to 158.0    lanes side by side, assembler, level banks at the east edge
-north                     158.0 to 172.0   registers, command receiver, clock entry
-========================= ================ =========================================================
+Loader and lane
+~~~~~~~~~~~~~~~
 
-The message band is sized from its worst vertical cut, which all 584 message
-nets may cross on their way from the loader to one lane. M2, M4 and M6 give
-about 62 horizontal tracks per um, or 811 in 13 um, so the cut is at about 72%.
-The band holds no cells except buffers, so that M2 is free for routing.
+The loader sits above the heads of the two channels and sends its 584-bit
+message north into the lane. With one lane the message has a single
+destination, so no band is set aside for it. The lane is a compact region
+above the staging pair, with the assembler east of it beside the level banks,
+and the job controller, registers and command receiver north of them. The
+fence tracker and the key entry belong at the west edge beside their pins.
 
-The lanes stand side by side from x = 22 um to about 170 um, each a compact
-region of its own, about 74 x 83 um at two lanes and 49 x 83 um at three. The
-assembler lies between the lanes and the level banks. The fence tracker and
-the key entry sit at the west edge beside their pins, west of the lanes.
+The flow sets no placement regions, so these positions are left to the
+placer. In place3 the middle 80% of the lane's flops span x = 24 to 94 um and
+y = 58 to 100 um, and the loader's span y = 40 to 94 um. The fence tracker's
+flops landed at x = 101 to 118 um and y = 119 to 140 um, about 100 um from the
+fence pins. The fence port still met setup there with ideal clocks, but the
+tracker has to be brought to the west edge.
+
+A larger LANES needs a new outline. Its lanes would stand side by side above a
+band of about 13 um that carries the message to every lane.
 
 Layers and power
 ----------------
@@ -660,7 +708,7 @@ Reserved M7 tracks
 M7 is vertical with a 0.064 um pitch, and track k lies at
 x = 0.016 + 0.064 k from the die origin. Track k is reserved when k is a
 multiple of 3, which puts the reserved tracks at 0.016 + 0.192 m. The die
-has 3,262 M7 tracks, of which 1,088 are reserved and 2,174 are free.
+has 3,091 M7 tracks, of which 1,031 are reserved and 2,060 are free.
 
 - No block geometry may touch a reserved track or come within M7 spacing
   (0.032 um) of its 0.032 um wire, so every shape keeps 0.048 um from a
@@ -672,8 +720,8 @@ has 3,262 M7 tracks, of which 1,088 are reserved and 2,174 are free.
   0.016 um wide, so M7 straps are minimum-width wires on free tracks.
 - The LEF abstract leaves the reserved tracks open.
 - The die width minus 0.032 um is a multiple of 0.192 um, so the reserved
-  pattern is symmetric about the die's centre. The last track (k = 3,261,
-  x = 208.720 um) is reserved, as is track 0. A block placed at an x that is a
+  pattern is symmetric about the die's centre. The last track (k = 3,090,
+  x = 197.776 um) is reserved, as is track 0. A block placed at an x that is a
   multiple of 0.192 um therefore lines up with the top level's reserved tracks
   in R0 and in MY.
 
@@ -722,16 +770,17 @@ AXI4-Lite, irq   1,060 ps   2,352 ps    1,257 ps
 ================ ========== =========== ===========================================
 
 The south pins lie at most about 40 um of route from their register in the
-channel, and the fence pins lie beside the tracker, so the tight ports are
-the short ones.
+channel, so the tightest budget has a short route. The fence pins are meant
+to lie beside the tracker, which place3 did not yet achieve (see Loader and
+lane).
 
 Clock tree budgets
 ~~~~~~~~~~~~~~~~~~
 
-The tree builder balances each clock on its own. The cfg_clk tree has about
-700 sinks against some 10,000 on core_clk, and left alone the configuration
-copied at START would fail hold by about 130 ps on some 400 bits. The cfg_clk
-tree is therefore delayed after clock tree synthesis.
+The tree builder balances each clock on its own. At one lane the cfg_clk tree
+has about 570 sinks against some 8,500 on core_clk, and left alone the
+configuration copied at START would fail hold by about 130 ps on some 400
+bits. The cfg_clk tree is therefore delayed after clock tree synthesis.
 
 ===================================================== ================= ====================================
 budget                                                value             where it is met
@@ -750,5 +799,12 @@ arrival difference, which leaves 1,091 ps of the 1,176 ps for a crossing path,
 and hold needs 58 ps plus the flop's hold time. Within a lane, the round loop
 keeps 1,121 ps of the period for clock-to-output, logic, wire and setup. A
 project script reports both trees' arrivals at each corner and the worst
-setup slack of each lane's round loop at SS. The trial placement fixes the
-insertion delays.
+setup slack of each lane's round loop at SS.
+
+The clock tree runs put core_clk's mean arrival at 340 ps at SS and 203 ps at
+FF (First clock trees). Seven BUFx4 at the cfg_clk root bring its mean to
+within 2 ps of core_clk's at SS and 5 ps at FF. At one lane the round loop
+keeps about 530 ps of setup slack (place3 and cts3). The skew across core_clk
+is 290 ps at SS in cts3, far above its target of 50 ps, because the lane and
+key clock gates sit early in the tree. The remaining hold work falls on the
+port paths and on scan shift paths between gated and ungated flops.
