@@ -20,6 +20,9 @@ set cfg_outside [at_mean_arrival cfg_clk]
 proc budget {outside delay pattern} {
   set inputs [get_ports -quiet -filter "direction == input" $pattern]
   set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  if {![llength $inputs] && ![llength $outputs]} {
+    error "no port matches $pattern"
+  }
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $delay $inputs
     set_input_delay {*}$outside -min 0 $inputs

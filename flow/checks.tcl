@@ -24,7 +24,7 @@ foreach line [split $setup_log "\n"] {
     continue
   }
   set name [string trim $line]
-  if {$name eq ""} {
+  if {$name eq "" || $section eq ""} {
     continue
   }
   if {[string match "*input ports missing set_input_delay*" $section] && $name in $async_ports} {

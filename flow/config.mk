@@ -34,7 +34,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT_FLOW)/parasitics.tcl
 # From 'floorplan.py size' on the LANES = 1 netlist: 6,269 um2 of cells and
 # 7,629 um2 of macros would fill 45% of a 194 um wide core, but the south
 # band (four 64x256 macros, two 22 um channels, halos and 14 um of rows
-# between the pairs) needs 195.5 um, so the core starts at 44.3%. The die
+# between the pairs) needs 195.5 um, so the core starts at 44%. The die
 # width is 0.192 n + 0.032 um (n = 1030), so the reserved M7 tracks line up
 # with the top level's in either orientation.
 export DIE_AREA  = 0 0 197.792 164.700

@@ -1,7 +1,7 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Clock nets are routed on M5 and above, and the platform's clock estimate
-# assumes the far more resistive lower layers.
+# The platform estimates clock wires at 51 ohm/um. They run on M4 and above,
+# so the estimate takes M5's 19 ohm/um instead.
 set_wire_rc -clock -layer M5
 
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.

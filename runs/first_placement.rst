@@ -48,7 +48,17 @@ copy of the placed database::
     FAIL  chain lengths 368 to 765
     check_floorplan: FAIL (7 failed)
 
-The same check caught the switch to LANES = 1, whose netlist fills only 38%
+The checks in the global placement hook (``flow/checks.tcl``) were fed a
+constraint on a port that does not exist, a flop with its D pin cut and the
+same flop's VDD pin taken off the net, and stopped the stage::
+
+    FAILED constraints: [WARNING STA-0366] port 'm_axi_nonexistent' not found.
+    FAILED constraints: [WARNING STA-0471] no valid objects specified for -from.
+    FAILED check_setup: unconstrained endpoints: u_core.u_hash.key_q[7]$_SDFF_PN0_/D
+    FAILED supply pin u_core.u_hash.key_q\[7\]$_SDFF_PN0_/VDD is not on a POWER net
+    Error: placement checks: 4 failures
+
+``scripts/check_floorplan.py`` caught the switch to LANES = 1, whose netlist fills only 38%
 of the LANES = 2 outline (``FAIL utilization at synthesis 38.1%``), and a
 die 0.014 um too narrow for 14 um of rows between the SRAM pairs
 (``FAIL shortest row 13.99 um``). ``floorplan.py size`` now sizes the die
@@ -62,12 +72,16 @@ run                   LANES   WNS (ps)   TNS (ps)      worst path
 ====================  ======  =========  ============  =======================
 placed                2       +168.6     0             m_axi_rready output
 placed                1       +206.1     0             m_axi_rready output
+placed, later RTL     1       +224.6     0             job_ctrl rd_req_addr
 ====================  ======  =========  ============  =======================
 
 The round loop is not what limits the clock. At LANES = 1 its worst
-state-to-state path has +532 ps of slack (about 590 ps of logic and wire),
-and at LANES = 2 the two lanes had +556 and +547 ps. What comes first is
-the synchronized core reset:
+state-to-state path has +509 to +532 ps of slack (about 600 ps of logic and
+wire), and at LANES = 2 the two lanes had +556 and +547 ps. On the latest
+RTL the worst path is the job controller's next read address: from
+``state_q[1]`` through a 40-bit increment built as a chain of OR5 gates into
+``rd_req_addr[35]`` (14 levels, 888 ps). Before that change, and after the
+tree, the synchronized core reset came first:
 
 - ``m_axi_rready`` is the reset synchronizer's output through two gates and
   a 10-load buffer straight to the south pin (345 ps against 551 ps).

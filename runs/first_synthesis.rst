@@ -35,14 +35,18 @@ placed (3_place)             60,168  1,776 port buffers, 1,850 repair buffers, 9
 after the tree and hold fix  74,662  1,690 clock buffers, 1,218 clock loads, 11,560 hold
 ===========================  ======  ================================================
 
-Routing will add a few hundred more. Scaling by the lane's share, LANES = 1
-would place at about 57,000 cells after the tree and LANES = 3 at about
-92,000. The planned 52,000 at two lanes is not reached by either the
-logic outside the lanes or the hold buffers, which are far more than the
-plan's five per SRAM input and 0.3 per scan flop (see the clock tree record).
+Routing will add a few hundred more. Scaled by the lane's share, LANES = 1
+was expected at about 57,000 cells after the tree. Measured at LANES = 1,
+after the changes to the SRAM clocks and hold buffers that the clock tree
+record describes, it has 44,164 placed and 50,463 after the tree. The
+planned 52,000 at two lanes is out of reach because the logic outside the
+lanes is larger than planned and the hold buffers far outnumber the plan's
+five per SRAM input and 0.3 per scan flop.
 
-The die was sized from the LANES = 2 netlist: 8,762 um2 of cells (LEF
-outlines) and 7,629 um2 of macros at 45% give 36,423 um2 of core, hence a
-die of 212.768 x 177.390 um (0.192 x 1108 + 0.032 um wide, 1.199:1) with
-44.9% utilization at synthesis (``flow/floorplan.py size``). A change of
-LANES changes the outline and must be made before RTL freeze.
+The first outline, from the LANES = 2 netlist, was 212.768 x 177.390 um at
+44.9%. With LANES = 1 the cells and macros (6,269 and 7,629 um2) would fill
+45% of a core 194 um wide, which cannot hold the south band of four 64x256
+macros, two 22 um channels, their halos and 14 um of rows between the pairs
+(195.5 um). ``flow/floorplan.py size`` therefore picks the narrowest die that
+holds the band: 197.792 x 164.700 um (0.192 x 1030 + 0.032 um wide, 1.201:1),
+at 44.3% on the first LANES = 1 netlist and 44.1% on the latest.

@@ -1,0 +1,30 @@
+Runs
+====
+
+Slack in ps, setup at SS and hold at FF, from placement parasitics with
+ideal clocks before the tree and propagated clocks after it. Overflow is the
+global router's total. Area is cells and macros in um2. No run has been
+routed in detail yet, so there is no DRC count.
+
+======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
+run     LANES  stage       WNS     TNS  hold    overflow  DRC  area    decided
+======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
+synth   2      synthesis                                       16,174  cell counts for LANES 1 to 3
+place1  2      placed      +69.6   0                           17,236  M7 tracks set from the command line
+place2  2      placed      +168.6  0            738            17,150  chains by domain, one lockup latch
+cts1    2      tree        +136.6  0    +7.0    7,832          18,446  staging channel full of hold buffers
+place3  1      placed      +206.1  0                           14,515  die sized for the south band
+cts2    1      tree        +155.5  0    -7.1    3,162          15,350  SRAM clocks three levels up
+cts3    1      tree        +58.9   0    -10.1   2,602          15,275  HB hold buffers allowed
+place4  1      placed      +224.6  0                           14,516  clean rebuild, ``make place`` 7.5 min
+======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
+
+- place2's overflow comes from a global route before the tree, with the
+  clock nets unbuffered. The others come from the ORFS global route after
+  the tree, which stopped on GRT-0116 each time.
+- Hold after the tree is our own timing of the saved database with the
+  constraints read afresh. The flow's repair ended at +10 ps (its margin)
+  before legalization moved cells.
+- Records: first synthesis, first placements, first clock trees. The layout
+  picture (``placement.png``, made by ``scripts/layout_png.py``) is place4:
+  flops coloured by unit, other cells grey, SRAMs dark, pins red.
