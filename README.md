@@ -20,18 +20,20 @@ the whole sign-off run are still open (see "Status").
 
 | item | target | measured | run |
 |---|---|---|---|
-| core_clk | 1,176 ps at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | placed WNS +206 ps, TNS 0 (ideal clocks) | runs/first_placement.rst, LANES = 1 |
-| round loop, state to state | no exception, one round per clock | +532 ps at placement | runs/first_placement.rst |
-| cfg_clk | core_clk / 2, synchronous | generated clock in both SDCs | constraints/ |
+| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +224.6 ps placed (ideal clocks), +58.9 ps after the clock tree | place3 and cts3 in runs/runs.rst |
+| hold at FF | 8 ps uncertainty, no violation | -10.1 ps after the clock tree (flow repair ended at +10 ps before legalization) | cts3 |
+| round loop, state to state | one round per clock, no exception | +509 ps placed | runs/first_placement.rst |
+| cfg_clk | core_clk / 2, synchronous, mean arrival within 30 ps of core_clk | within 2 ps at SS and 5 ps at FF | cts3, runs/first_clock_tree.rst |
 | throughput | at most 26 lane cycles per node | 25.2 (12,908 cycles, 512 nodes, 1 lane) | sign-off bench, workload run |
-| placed cells | about 50,000 | 44,164 placed before the clock tree; see runs/first_synthesis.rst | runs/first_placement.rst |
-| cells, ceiling | 100,000 | 46,498 at synthesis | runs/first_synthesis.rst |
-| outline | 1.2:1 at 45% utilization, width 0.192 n + 0.032 um | see flow/config.mk and runs/first_placement.rst | make place |
-| reserved M7 tracks | empty | 0 violations on the placed database (no signal routing yet) | make check-tracks |
-| port budgets | AXI4 590 ps, fence 410, key 530, AXI4-Lite 1,060 of 2,353 | SDC passes signoff's early check | CI, `make early` |
-| SLVT share | at most 35% of cells | under 1% at the clock tree | make check-vt |
+| placed cells | about 50,000 | 44,164 placed, 50,463 after the clock tree and hold repair | place3, cts3 |
+| cells at synthesis | at most 100,000 | 46,498 (Yosys, macros included) | runs/first_synthesis.rst |
+| outline | 1.2:1, 45% utilization, width 0.192 n + 0.032 um | 197.792 x 164.700 um (n = 1030), 44.1% at synthesis | place3, flow/config.mk |
+| reserved M7 tracks | empty | 0 shapes on reserved tracks in the placed database | make check-tracks on place3 |
+| port budgets and constraints | AXI4 590 ps, fence 410, key 530, AXI4-Lite 1,060 of 2,353 | early sign-off passes | CI, `make early` |
+| SLVT share | at most 35% of cells | 5.8% after the clock tree | cts3 |
+| global routing | no overflow | 2,602 overflow in the read-staging channel | cts3 |
 | static IR drop | 2% per rail | not run | |
-| setup and hold at SS and FF, both modes | no violation | not run on a routed layout | |
+| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | not run on a routed layout | |
 
 Figures at placement use estimated parasitics and ideal clocks. The SRAM
 models have typical timing only, so every figure that crosses an SRAM is an
