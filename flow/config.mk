@@ -61,5 +61,6 @@ export SRAM_CLOCK_LEVELS      = 3
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/global_route_pre.tcl

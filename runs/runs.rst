@@ -2,9 +2,10 @@ Runs
 ====
 
 Slack in ps, setup at SS and hold at FF, from placement parasitics with
-ideal clocks before the tree and propagated clocks after it. Overflow is the
-global router's total. Area is cells and macros in um2. No run has been
-routed in detail yet, so there is no DRC count.
+ideal clocks before the tree and propagated clocks after it, and from the
+global router's parasitics at global route. Overflow is the global router's
+total. Area is cells and macros in um2. No run has been routed in detail
+yet, so there is no DRC count.
 
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 run     LANES  stage       WNS     TNS  hold    overflow  DRC  area    decided
@@ -17,14 +18,16 @@ place3  1      placed      +206.1  0                           14,515  die sized
 cts2    1      tree        +155.5  0    -7.1    3,162          15,350  SRAM clocks three levels up
 cts3    1      tree        +58.9   0    -10.1   2,602          15,275  HB hold buffers allowed
 place4  1      placed      +224.6  0                           14,516  clean rebuild, ``make place`` 7.5 min
+route1  1      global      +144.0  0    +10.0   0              15,297  loader read side above the SRAMs
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
   clock nets unbuffered. The others come from the ORFS global route after
-  the tree, which stopped on GRT-0116 each time.
+  the tree, which stopped on GRT-0116 each time until route1.
 - Hold after the tree is our own timing of the saved database with the
   constraints read afresh. The flow's repair ended at +10 ps (its margin)
   before legalization moved cells.
-- Records: first synthesis, first placements, first clock trees. The layout
-  picture (``placement.png``, made by ``scripts/layout_png.py``) is place4:
-  flops coloured by unit, other cells grey, SRAMs dark, pins red.
+- Records: first synthesis, first placements, first clock trees, global
+  route. The layout picture (``placement.png``, made by
+  ``scripts/layout_png.py``) is place4: flops coloured by unit, other cells
+  grey, SRAMs dark, pins red.
