@@ -20,8 +20,8 @@ the whole sign-off run are still open (see "Status").
 
 | item | target | measured | run |
 |---|---|---|---|
-| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +224.6 ps placed (ideal clocks), +58.9 ps after the clock tree | place3 and cts3 in runs/runs.rst |
-| hold at FF | 8 ps uncertainty, no violation | -10.1 ps after the clock tree (flow repair ended at +10 ps before legalization) | cts3 |
+| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +224.6 ps placed (ideal clocks), +144.0 ps at global route | place4 and route1 in runs/runs.rst |
+| hold at FF | 8 ps uncertainty, no violation | +10.0 ps at global route, after hold repair | route1 |
 | round loop, state to state | one round per clock, no exception | +509 ps placed | runs/first_placement.rst |
 | cfg_clk | core_clk / 2, synchronous, mean arrival within 30 ps of core_clk | within 2 ps at SS and 5 ps at FF | cts3, runs/first_clock_tree.rst |
 | throughput | at most 26 lane cycles per node | 25.2 (12,908 cycles, 512 nodes, 1 lane) | sign-off bench, workload run |
@@ -31,7 +31,8 @@ the whole sign-off run are still open (see "Status").
 | reserved M7 tracks | empty | 0 shapes on reserved tracks in the placed database | make check-tracks on place3 |
 | port budgets and constraints | AXI4 590 ps, fence 410, key 530, AXI4-Lite 1,060 of 2,353 | early sign-off passes | CI, `make early` |
 | SLVT share | at most 35% of cells | 5.8% after the clock tree | cts3 |
-| global routing | no overflow | 2,602 overflow in the read-staging channel | cts3 |
+| global routing | no overflow | 0 overflow (2,602 before the loader's read side was moved) | route1, runs/global_route.rst |
+| detailed routing | no violation | not finished; 539 violations after its fourth iteration | route1 |
 | static IR drop | 2% per rail | not run | |
 | sign-off, both modes, SS, TT and FF | SIGNOFF PASS | not run on a routed layout | |
 
@@ -45,9 +46,10 @@ estimate. The block is flat, so sign-off's timing is the flat timing.
   model, RTL at full size with LANES = 1, testbench passing with the mutant
   bar met, constraints for `func` and `shift`, floorplan, pins, power grid,
   scan insertion and stitching, placement.
-- Open: clock tree with hold repair, routing (the first global routes
-  overflowed in the read-staging channel), GDS, LEF, Liberty views and the
-  whole sign-off run. The open items stand in `signoff/pending`.
+- Open: detailed routing (global routing passes since route1), GDS, LEF,
+  Liberty views and the whole sign-off run. The clock tree still has about
+  290 ps of core_clk skew, because the lane clock gates sit early. The open
+  items stand in `signoff/pending`.
 
 ## Tools
 
