@@ -13,7 +13,8 @@ instances, one per DDR5 channel.
 ![Placed block, one lane](runs/placement.png)
 
 The block is **not signed off**. The RTL, testbench and constraints are
-complete and the block is placed at its targets; the clock tree, routing and
+complete. The block is placed, its clock tree is built and it routes
+globally with no overflow and timing met at that stage; detailed routing and
 the whole sign-off run are still open (see "Status").
 
 ## Targets and results
