@@ -119,6 +119,11 @@ iteration  violations  on M6, V6  elapsed
 3rd        539         1          6 min 40 s
 =========  ==========  =========  ============
 
+The router was stopped in its 4th iteration, at 40% of it with 506
+violations, when the session that ran it ended. The detailed route has to
+be run again from the saved global route (``5_1_grt.odb`` of route1, or
+``make route`` on the committed flow, which holds the same settings).
+
 Pin access took 2 min 16 s before them. The router peaked at 23.6 GB.
 
 What is not known
