@@ -120,9 +120,17 @@ iteration  violations  on M6, V6  elapsed
 =========  ==========  =========  ============
 
 The router was stopped in its 4th iteration, at 40% of it with 506
-violations, when the session that ran it ended. The detailed route has to
-be run again from the saved global route (``5_1_grt.odb`` of route1, or
-``make route`` on the committed flow, which holds the same settings).
+violations, when the session that ran it ended. It was run again from
+route1's saved global route on 14 threads (``do-5_2_route``). The first four
+iterations gave the same counts, then 292, 195, 99, 84 and 31, and it ended
+with 2 violations after 43 min (peak 25.4 GB)::
+
+    [INFO DRT-0199]   Number of violations = 2.
+    Total wire length = 484644 um.
+    Total number of vias = 561619.
+
+The 2 remaining violations were not read yet, and fill, GDS and sign-off
+have not run on this database.
 
 Pin access took 2 min 16 s before them. The router peaked at 23.6 GB.
 

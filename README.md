@@ -33,7 +33,7 @@ the whole sign-off run are still open (see "Status").
 | port budgets and constraints | AXI4 590 ps, fence 410, key 530, AXI4-Lite 1,060 of 2,353 | early sign-off passes | CI, `make early` |
 | SLVT share | at most 35% of cells | 5.8% after the clock tree | cts3 |
 | global routing | no overflow | 0 overflow (2,602 before the loader's read side was moved) | route1, runs/global_route.rst |
-| detailed routing | no violation | not finished: 539 violations after its 3rd iteration, stopped in the 4th at 506 | route1, runs/global_route.rst |
+| detailed routing | no violation | 2 violations left, not yet read; no fill, GDS or sign-off on it yet | route1, runs/global_route.rst |
 | static IR drop | 2% per rail | not run | |
 | sign-off, both modes, SS, TT and FF | SIGNOFF PASS | not run on a routed layout | |
 
