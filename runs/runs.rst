@@ -19,7 +19,7 @@ cts2    1      tree        +155.5  0    -7.1    3,162          15,350  SRAM cloc
 cts3    1      tree        +58.9   0    -10.1   2,602          15,275  HB hold buffers allowed
 place4  1      placed      +224.6  0                           14,516  clean rebuild, ``make place`` 7.5 min
 route1  1      global      +144.0  0    +10.0   0              15,297  loader read side above the SRAMs
-route1  1      detailed                                        2    15,297  route converges; 2 violations left
+route1  1      detailed                                   2    15,297  route converges; 2 violations left
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
