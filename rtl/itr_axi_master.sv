@@ -350,8 +350,16 @@ module itr_axi_master (
   assign writes_pending = wr_count_q != 5'd0;
 
   // PROTOCOL CHECKS
+`ifndef SYNTHESIS
+  // The synchronized reset can start high, so checks wait until it has acted.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!rvalid_q || rd_count_q != 4'd0)
         else $error("read beat with no read outstanding");
       assert (!rvalid_q || rlast_q == (beat_q == 3'd7))
@@ -360,5 +368,6 @@ module itr_axi_master (
         else $error("write response with no write outstanding");
     end
   end
+`endif
 
 endmodule

@@ -99,11 +99,20 @@ module itr_claim_window (
   assign claim_limit = claim_limit_q;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The synchronized reset can start high, so checks wait until it has acted.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!consume || head_ready)
         else $error("group read before its claim matured");
     end
   end
+`endif
 
 endmodule

@@ -441,13 +441,22 @@ module itr_core #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The synchronized reset can start high, so checks wait until it has acted.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!leaf_write || staged_read_q[28])
         else $error("leaf digest written other than 29 cycles after its staging read");
       assert (!staged_read_q[28] || leaf_write || (|kill_seen_q))
         else $error("staged leaf read 29 cycles ago has no level-buffer write");
     end
   end
+`endif
 
 endmodule

@@ -106,8 +106,18 @@ module itr_hash_lane (
   assign finish  = finish_q;
   assign lane0   = state_q[63:0];
 
+`ifndef SYNTHESIS
+  // The synchronized reset can start high, so checks wait until it has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // START ONLY WHEN FREE
-  assert property (@(posedge clk) !rst_n || !start || !running_q)
+  assert property (@(posedge clk) !rst_n || !reset_seen || !start || !running_q)
     else $error("hash lane started while running");
+
+`endif
 
 endmodule

@@ -200,12 +200,22 @@ module itr_hash_unit #(
   assign key_ready    = key_ready_q;
   assign busy         = (|lane_running || |lane_finish) && !key_busy_q;
 
+`ifndef SYNTHESIS
+  // The synchronized reset can start high, so checks wait until it has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // READY ONLY FOR A FREE LANE
-  assert property (@(posedge clk) !rst_n || !msg_ready_q || (|(turn_q & ~lane_running) && !key_busy_q))
+  assert property (@(posedge clk) !rst_n || !reset_seen || !msg_ready_q || (|(turn_q & ~lane_running) && !key_busy_q))
     else $error("hash unit ready for a busy lane");
 
   // KEY LOAD ONLY WHEN IDLE
-  assert property (@(posedge clk) !rst_n || !key_load || (!busy && !key_busy_q && !msg_transfer))
+  assert property (@(posedge clk) !rst_n || !reset_seen || !key_load || (!busy && !key_busy_q && !msg_transfer))
     else $error("key load while the hash unit is busy");
+
+`endif
 
 endmodule

@@ -551,8 +551,16 @@ module itr_job_ctrl (
   assign job_old_tree = old_tree_q;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The synchronized reset can start high, so checks wait until it has acted.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!wr_entry_sent || (wr_sent_entry == sent_q[5:0]))
         else $error("parent lines sent out of order");
       assert (7'(written_count - free_q) <= 7'd64)
@@ -561,5 +569,6 @@ module itr_job_ctrl (
         else $error("more write-back entries promised than exist");
     end
   end
+`endif
 
 endmodule

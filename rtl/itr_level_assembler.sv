@@ -267,8 +267,16 @@ module itr_level_assembler (
   assign idle = node_empty && !digest_valid_q && !job_valid;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The synchronized reset can start high, so checks wait until it has acted.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!take || !node_empty)
         else $error("digest with no node in flight");
       assert (!node_push || (4'(node_write_q - node_read_q) < 4'(NodeDepth)))
@@ -277,5 +285,6 @@ module itr_level_assembler (
         else $error("parent job FIFO overflow");
     end
   end
+`endif
 
 endmodule

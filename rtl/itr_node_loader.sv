@@ -214,13 +214,22 @@ module itr_node_loader #(
   assign idle = !read_valid_q && !msg_valid_q;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The synchronized reset can start high, so checks wait until it has acted.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!msg_valid_q || msg_ready)
         else $error("lane model out of step with the hash unit");
       assert (groups_q <= 4'd8)
         else $error("more than eight leaf groups ready");
     end
   end
+`endif
 
 endmodule
