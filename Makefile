@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/loddon_itr.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test model model-test bench early check-floorplan signoff views xcheck clean
+.PHONY: all ci test model model-test bench early check-floorplan signoff views xcheck clean excerpts excerpts-bad
 
 all: place
 
@@ -41,9 +41,36 @@ xcheck:
 # SIGN-OFF
 # Rebuilds the layout from the RTL and the hand-off views, then runs the
 # sign-off command and the project's own checks. Every one runs, and the
-# target fails if any failed.
+# target fails if any failed. The sign-off command has a line of its own,
+# without $(MAKE), so that make -n prints it instead of running it.
+SIGNOFF_FAILED := build/signoff.failed
+
 signoff: views
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
-	$(MAKE) --no-print-directory -k checks xcheck || status=1; \
-	exit $$status
+	rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(CONFIG) || echo "$(SIGNOFF) run $(CONFIG)" >>$(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k checks xcheck || echo "make -k checks xcheck" >>$(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# RUN EXCERPTS
+# The worst setup path at SS and hold path at FF of each path group in both
+# modes, and the global-route congestion map, from the final database.
+EXCERPT_DIR := build/excerpts
+EXCERPT_ENV = FLOW_RESULTS=$(FLOW_RESULTS) EXCERPT_DIR=$(EXCERPT_DIR) CHECK_THREADS=4
+CONGESTION_PNG = openroad -python -exit -no_splash scripts/congestion_png.py
+
+excerpts:
+	mkdir -p $(EXCERPT_DIR)
+	$(EXCERPT_ENV) tclsh scripts/path_excerpts.tcl
+	$(CONGESTION_PNG) $(FLOW_RESULTS)/6_final.odb $(EXCERPT_DIR)/congestion.png --report $(EXCERPT_DIR)/congestion.rpt
+
+# Constraints without a clock give empty reports, and a placed database has
+# no global route. Each must fail, as must a missing input.
+excerpts-bad:
+	mkdir -p $(EXCERPT_DIR)/bad
+	: >$(EXCERPT_DIR)/bad/no_clocks.sdc
+	! $(EXCERPT_ENV) EXCERPT_DIR=$(EXCERPT_DIR)/bad EXCERPT_MODES=func CHECK_SDC_FUNC=$(EXCERPT_DIR)/bad/no_clocks.sdc \
+	  tclsh scripts/path_excerpts.tcl
+	! $(EXCERPT_ENV) EXCERPT_DIR=$(EXCERPT_DIR)/bad CHECK_SPEF=$(EXCERPT_DIR)/bad/missing.spef tclsh scripts/path_excerpts.tcl
+	! $(CONGESTION_PNG) $(FLOW_RESULTS)/3_place.odb $(EXCERPT_DIR)/bad/placed.png
+	! $(CONGESTION_PNG) $(EXCERPT_DIR)/bad/missing.odb $(EXCERPT_DIR)/bad/missing.png
+	@echo "excerpts-bad: the empty reports, the placed database and the missing inputs failed, as they must"

@@ -19,33 +19,46 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
        MAKE_TRACKS=$(CURDIR)/flow/tracks.tcl
 
-.PHONY: synth floorplan place cts route final check-floorplan flow-clean
+.PHONY: synth floorplan place cts route final check-floorplan flow-clean flow-stamp
 
-# ORFS copies flow.sdc at synthesis and tracks no file that it sources, so a
-# change to the constraints reloads the netlist with them.
-FLOW_SDC = flow/flow.sdc $(wildcard constraints/*.sdc constraints/*.tcl)
+# ORFS redoes a stage when an input is newer than its results, so a fresh
+# checkout reruns everything and a change to a file that ORFS does not track
+# (hook scripts, sourced constraints) goes unseen. Each stage is stamped
+# instead with a hash of the files it reads and of the previous stamp
+# (flow/stamp.py), and ORFS runs only where the stamp differs, after that
+# stage's results and all later ones are removed.
+FLOW_STAMP = $(PYTHON) flow/stamp.py
+FLOW_SYNTH = $(ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
+FLOW_STAGE = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 synth:
-	$(ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' synth
-	@if [ -n "$$(find $(FLOW_SDC) -newer $(FLOW_RESULTS)/1_synth.sdc)" ]; then \
-	  $(ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-1_synth; \
-	fi
+	$(FLOW_STAMP) run synth -- $(FLOW_SYNTH) synth
 
 floorplan: synth
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' floorplan
+	$(FLOW_STAMP) run floorplan -- $(FLOW_STAGE) floorplan
 
 place: floorplan
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' place
+	$(FLOW_STAMP) run place -- $(FLOW_STAGE) place
 	$(MAKE) --no-print-directory check-floorplan
 
 cts: place
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' cts
+	$(FLOW_STAMP) run cts -- $(FLOW_STAGE) cts
 
 route: cts
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' route
+	$(FLOW_STAMP) run route -- $(FLOW_STAGE) route
 
 final: route
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' finish
+	$(FLOW_STAMP) run final -- $(FLOW_STAGE) finish
+
+# Results copied from another run carry no stamps. make flow-stamp takes
+# them as made from the present inputs, without running anything.
+flow-stamp:
+	$(FLOW_STAMP) adopt synth -- $(FLOW_SYNTH) synth
+	$(FLOW_STAMP) adopt floorplan -- $(FLOW_STAGE) floorplan
+	$(FLOW_STAMP) adopt place -- $(FLOW_STAGE) place
+	$(FLOW_STAMP) adopt cts -- $(FLOW_STAGE) cts
+	$(FLOW_STAMP) adopt route -- $(FLOW_STAGE) route
+	$(FLOW_STAMP) adopt final -- $(FLOW_STAGE) finish
 
 check-floorplan:
 	openroad -python -exit -no_splash scripts/check_floorplan.py \
