@@ -16,11 +16,11 @@ CHECK_ENV = FLOW_RESULTS=$(CHECK_RESULTS) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CH
 OPENROAD_PYTHON = openroad -python -exit -no_splash
 OPENROAD_TCL = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: checks check-tracks check-loops check-clocks check-vt check-scan check-utilization \
+.PHONY: checks check-tracks check-loops check-clocks check-vt check-scan check-keys check-ports check-utilization \
         check-bad-inputs check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan \
-        check-bad-utilization
+        check-bad-keys check-bad-ports check-bad-utilization
 
-checks: check-tracks check-loops check-clocks check-vt check-scan check-utilization
+checks: check-tracks check-loops check-clocks check-vt check-scan check-keys check-ports check-utilization
 
 check-tracks:
 	$(OPENROAD_PYTHON) scripts/reserved_tracks.py $(CHECK_ODB) --lef $(CHECK_LEF) --report $(CHECK_DIR)/reserved_tracks.rpt
@@ -44,12 +44,27 @@ check-utilization:
 check-scan:
 	SCAN_REPORT=$(CHECK_DIR)/scan_shift.rpt scripts/scan_shift_sim.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
 
+# Hold slack of every input port path, at least 10 ps at SS and FF in both modes
+PORT_RUNS = func/SS func/FF shift/SS shift/FF
+
+check-ports:
+	status=0; for run in $(PORT_RUNS); do \
+	  $(CHECK_ENV) PORT_MODE=$${run%/*} PORT_CORNER=$${run#*/} PORT_REPORT=$(CHECK_DIR)/port_hold_$${run%/*}_$${run#*/}.rpt \
+	    $(OPENROAD_TCL) scripts/port_hold.tcl >/dev/null 2>&1 || status=1; \
+	  grep '^result\|^ports judged' $(CHECK_DIR)/port_hold_$${run%/*}_$${run#*/}.rpt | tr '\n' ' ' | sed "s|^|$$run: |"; echo; \
+	done; exit $$status
+
+check-keys:
+	KEYS_WORK=$(CHECK_DIR)/keys KEYS_REPORT=$(CHECK_DIR)/key_clear.rpt CHECK_THREADS=$(CHECK_THREADS) \
+	  scripts/key_clear_sim.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
+
 # BAD INPUTS
 # Each target feeds one check an input that it must reject, and passes only
 # when the check fails. Reports go to build/checks/bad/.
 BAD_DIR := $(CHECK_DIR)/bad
 
-check-bad-inputs: check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan check-bad-utilization
+check-bad-inputs: check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan check-bad-keys \
+                  check-bad-utilization
 
 # An M7 wire on the reserved track nearest the die centre, and the abstract as
 # OpenROAD writes it, with nearby M7 shapes merged across reserved tracks
@@ -92,6 +107,25 @@ check-bad-scan:
 	! cmp -s $(CHECK_NETLIST) $(BAD_DIR)/gate_closed.v
 	! SCAN_WORK=$(BAD_DIR)/scan SCAN_REPORT=$(BAD_DIR)/scan_shift.rpt scripts/scan_shift_sim.sh $(BAD_DIR)/gate_closed.v $(CHECK_CHAINS)
 	@echo "check-bad-scan: the closed clock gate failed the shift simulation, as it must"
+
+# The KEY_CLEAR command register with its D input tied low, so that the clear
+# never reaches the lanes, the held copies or the key register
+check-bad-keys:
+	mkdir -p $(BAD_DIR)
+	sed '/u_job_ctrl\.hash_key_clear\$$/,/;/ s/\.D([^)]*)/.D(1'\''b0)/' $(CHECK_NETLIST) >$(BAD_DIR)/clear_disabled.v
+	! cmp -s $(CHECK_NETLIST) $(BAD_DIR)/clear_disabled.v
+	! KEYS_WORK=$(BAD_DIR)/keys KEYS_REPORT=$(BAD_DIR)/key_clear.rpt CHECK_THREADS=$(CHECK_THREADS) \
+	  scripts/key_clear_sim.sh $(BAD_DIR)/clear_disabled.v $(CHECK_CHAINS)
+	grep -q 'case KEY_CLEAR: flops judged .* result FAIL' $(BAD_DIR)/key_clear.rpt
+	@echo "check-bad-keys: the disabled clear failed the KEY_CLEAR case, as it must"
+
+# A hold floor of 200 ps, above what any port path has
+check-bad-ports:
+	mkdir -p $(BAD_DIR)
+	! $(CHECK_ENV) PORT_MODE=func PORT_CORNER=FF PORT_HOLD_MIN_PS=200 PORT_REPORT=$(BAD_DIR)/port_hold.rpt \
+	  $(OPENROAD_TCL) scripts/port_hold.tcl >/dev/null 2>&1
+	grep -q '^result FAIL' $(BAD_DIR)/port_hold.rpt
+	@echo "check-bad-ports: the 200 ps floor failed the check, as it must"
 
 # A utilization ceiling of 10%
 check-bad-utilization:
