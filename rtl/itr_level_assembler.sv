@@ -275,8 +275,22 @@ module itr_level_assembler (
     if (!rst_n) reset_seen <= 1'b1;
   end
 
+  // A slot is full from its digest write until its parent line is sent.
+  logic [511:0] slot_full_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || kill) begin
+      slot_full_q <= '0;
+    end else begin
+      if (job_pop) slot_full_q[{job_head, 3'd0} +: 8] <= '0;
+      if (digest_write) slot_full_q[{digest_level_q[2:0], digest_slot_q}] <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
+      assert (!digest_write || !slot_full_q[{digest_level_q[2:0], digest_slot_q}])
+        else $error("level-buffer slot written before its parent line was sent");
       assert (!take || !node_empty)
         else $error("digest with no node in flight");
       assert (!node_push || (4'(node_write_q - node_read_q) < 4'(NodeDepth)))
