@@ -84,8 +84,14 @@ First review
      - Testbench resets run: each domain alone, and both, at the minimum
        length after one and after two rounds of commands and events.
        Crossing run: the reset falls in each core cycle from 7 before a
-       KEY_LOAD or START write to 12 after it. A reset in each cycle of an
-       event crossing is not yet tested.
+       KEY_LOAD or START write to 12 after it. It also falls in each cycle
+       from 12 before to 1 after the irq rise of a KEY_VALID, DONE, ERROR or
+       CMD_ERROR event, and around the first NODE_COUNT change of a job,
+       after one and after two events of the kind. No IRQ_STATUS bit comes
+       from a reset, STATUS keeps the core's levels through a cfg reset, and
+       a key load and a job then complete. A CMD_ERROR follows its write by
+       5 cycles, so its sweep starts after the write. Both runs pass from
+       three random starts and from all ones (``tb/run_reset_starts.sh``).
    * - R6
      - Key material stayed in idle lanes after KEY_CLEAR or a core reset. The
        permutation is invertible, so a lane state shifted out gives the held
@@ -94,10 +100,16 @@ First review
      - Lanes load zeros after their last node. KEY_CLEAR and a core reset
        clear every lane and held copy with the gates open, and scan_mode
        rises only after a core reset.
-     - Not yet tested. The shift simulation flushes a pattern through the
-       chains but does not unload them after KEY_CLEAR. The hash unit's unit
-       bench, outside CI, checks in RTL that every lane and held copy is zero
-       after KEY_CLEAR and reset.
+     - Key check on the final netlist (``make check-keys``). A running job
+       is cut by KEY_CLEAR, and in a second case by a core reset of minimum
+       length, and all 16 chains are then unloaded. The 1,600 lane-state,
+       1,600 held-copy and 512 key-register flops all read 0, and a reference
+       unload without either reads the held state bit for bit. With the clear
+       tied off the KEY_CLEAR case fails (``make check-bad-keys``). The hash
+       unit's unit bench, outside CI, checks the same in RTL. Lane state is
+       not seen at the ports, so the testbench checks only that a core reset
+       in each cycle around the end of a key load leaves KEY_VALID clear and
+       that the next key load completes (crossing run).
    * - R7
      - START accepted a region or a level array that passed 2^40 or overlapped
        another. The address wrapped and a zeroing job cleared low memory.
@@ -187,12 +199,20 @@ Second review
      - serious
      - A leaf group is read only when write-back entries are reserved for
        every parent line that it completes.
-     - Testbench stall run: writes held for 12,000 cycles from the third
-       parent write of a height-3 job, root and writes against the model,
-       with an RTL assertion on write-back entry reuse. At one lane the run
-       took 15,038 cycles for 585 nodes, about the time without a stall, so
-       the stall is not shown to fill the write-back buffer. Height 8 and an
-       assertion on level-buffer slot reuse are not yet tested.
+     - Testbench stall run: AW and W held low for 26,000 cycles from the
+       START of a height-4 job. Write-back entries in use, counted at the
+       ports from the groups read and the parent lines sent, peak at 64 of
+       64 after 57 leaf groups (NODE_COUNT 520), and the walk then stands
+       still for 12,720 cycles until the writes resume. Root and writes match
+       the model, with an RTL assertion on write-back entry reuse. A parent
+       line whose child holds the digest of the node 64 places later is
+       reported as level-buffer slot reuse, a check shown to fail with
+       ``+fault=slot_reuse``. An RTL assertion in the assembler fails when a
+       level-buffer slot is written again before its parent line is sent;
+       it passes in every bench run and fires when its bookkeeping is never
+       freed (``tb/run_reset_starts.sh``). No design fault was found that
+       reaches it before the job controller's checks. Height 8 is not yet
+       tested.
    * - S2
      - Skew between the core_clk and cfg_clk ports was not budgeted, and it
        adds directly to the arrival difference on every crossing path.
@@ -299,8 +319,9 @@ Fence model findings
 Mutant survivors
 ----------------
 
-Sign-off's mutation check catches 26 of 30 mutants over all modules and 19
-of 20 in control logic, above its bars. We worked each survivor through the
+Sign-off's mutation check catches 27 of 30 mutants over all modules (26
+without the extra bench, as at a release) and 19 of 20 in control logic,
+above its bars. We worked each survivor through the
 RTL and ran hand-mutated copies of it against the bench.
 
 .. list-table::
@@ -334,14 +355,16 @@ RTL and ran hand-mutated copies of it against the bench.
    * - 12
      - The loader's copy of a parent index, bit 4, cleared every cycle.
      - Observable only from the top of a tree of height 6. A zeroing job of
-       height 6 (7,490,178 cycles, 17.5 s of RTL simulation) passes on the
-       RTL and hangs on the mutated copy one line short. It is not in the
-       bench: the bench already holds the 12 runs that sign-off allows and
-       its time budget, and the zeroing run walks height 5.
+       height 6 (7,490,178 cycles, about 15 s of RTL simulation) passes on
+       the RTL and hangs on the mutated copy one line short. It runs as
+       sign-off's extra bench (``+test=tall_zeroing``), which catches the
+       mutant. The main bench already holds the 12 runs that sign-off allows,
+       and an extra bench does not count at a release, so there the mutant
+       stays a survivor (26 of 30).
 
 The same work found that, from an all-ones or random start, an RTL assertion
-in the job controller fires at 1 ns ("parent lines sent out of order"),
-because the RTL checks are gated by the synchronized reset, which starts
-high. Sign-off's RTL runs start from zeros and its netlist runs carry no
-assertions, so no check sees it; the gating is to be changed with the next
-RTL change.
+in the job controller fired at 1 ns ("parent lines sent out of order"),
+because the RTL checks were gated by the synchronized reset, which starts
+high. Each module's checks now wait until its own reset has acted, and the
+resets and crossing runs pass from three random starts and from all ones
+(``tb/run_reset_starts.sh``), which also shows the old gating failing.

@@ -23,7 +23,7 @@ step() {
 
 # MODELS AND BENCH
 step model make model-test
-step bench signoff run signoff/loddon_itr.toml --only lock,design,bench,mutants
+step bench signoff run signoff/loddon_itr.toml --only lock,design,bench,coverage,mutants
 step xcheck tb/run_xcheck.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT

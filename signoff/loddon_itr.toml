@@ -88,6 +88,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after synthesis"
 
+# EXTRA BENCH
+# The height-6 zeroing job is the only one whose top line is built from level-5 digests, the first place
+# where the loader's level-5 node index is seen. It takes 7.5 M cycles, about 15 s on the RTL, so it is
+# kept out of the main bench and the netlist runs.
+[[extra_bench]]
+top = "loddon_itr_tb"
+files = [
+  "tb/itr_tb_pkg.sv",
+  "tb/itr_tb_kmac_pkg.sv",
+  "tb/itr_tb_axi_memory.sv",
+  "tb/itr_tb_axil_driver.sv",
+  "tb/itr_tb_key_manager.sv",
+  "tb/itr_tb_fence_driver.sv",
+  "tb/itr_tb_scoreboard.sv",
+  "tb/loddon_itr_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=tall_zeroing +seed=13"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
