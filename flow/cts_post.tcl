@@ -68,6 +68,8 @@ foreach entry $::sram_clock_pins {
   puts "cts: $name on [$net getName] through [$buffer getName], [ord::dbu_to_microns $best_distance] um from its leaf"
 }
 
+source $::env(PROJECT_FLOW)/scan_reorder.tcl
+
 # PORT BUDGETS
 # The budgets count from the built tree's mean arrival, so the constraints
 # are read again before timing repair.
