@@ -148,9 +148,9 @@ First review
      - Each lane keeps its own held copy, and only the 584-bit message
        crosses, in a band of about 13 um.
      - First placements, Congestion, and the layout picture of place3. At
-       one lane no held state crosses a lane boundary, and no overflow lies
-       outside the read-staging channel. Global routing still overflows in
-       that channel (Runs, 2,602 at cts3).
+       one lane no held state crosses a lane boundary. The make signoff runs
+       of 0d22e35 and 1b5e214 route globally with no overflow and in detail
+       with no violation (Runs, make signoff of 1b5e214).
    * - R11
      - South channels of 30 um did not fit, and pins at two-track spacing need
        about 50 um of edge per 512-bit bus.
@@ -158,27 +158,32 @@ First review
      - Channels of 22 to 24 um, with each bus's pins spread over about 50 um
        centred on its channel and turning in above the macros' bottom 13 um.
      - First placements and First clock trees, Congestion. The channels are
-       22.05 um. Global routing still overflows in and beside the
-       read-staging channel (Runs, 7,832 at cts1 and 2,602 at cts3), with
-       none in the write-back channel. Open.
+       22.05 um. The make signoff runs route globally with no overflow. In
+       the run of 1b5e214 the router's last eight violations stayed two
+       passes in the first rows above the read-staging channel, whose mouth
+       placement packs to about 100%, and one net across the middle
+       channel's mouth misses the slew limit after routing (make signoff of
+       1b5e214). Open.
    * - R12
      - With the two clock trees built apart, the configuration copied at
        START failed hold by about 130 ps on some 400 bits.
      - serious
      - The cfg_clk tree is delayed until its mean arrival is within 30 ps of
        core_clk's at SS and FF.
-     - ``scripts/clock_report.tcl`` on the clock-tree databases (Runs). The
-       mean arrivals are 2 ps apart at SS and 5 ps at FF (First clock trees).
-       The routed runs are still open.
+     - ``scripts/clock_report.tcl`` (``make checks``) on the routed
+       database of the make signoff run of 1b5e214: cfg_clk's mean arrival is
+       2.1 ps after core_clk's at SS and 3.7 ps before it at FF, in both
+       modes. Sign-off's hold on the crossing paths is +8.9 ps at FF.
    * - R13
      - On a mirrored copy the reserved M7 tracks missed the top level's when
        the die width was not aligned.
      - minor
      - The die width is 0.192 n + 0.032 um and the placement x a multiple of
        0.192 um.
-     - ``scripts/reserved_tracks.py`` on the placed database (Runs), with a
-       die 0.192 x 1030 + 0.032 um wide. The report on the routed database is
-       still open.
+     - ``scripts/reserved_tracks.py`` (``make checks``) on the routed
+       database and on the LEF abstract of the make signoff run of 1b5e214,
+       with a die 0.192 x 1030 + 0.032 um wide: 0 of 11,528 M7 shapes on or
+       beside a reserved track.
 
 Second review
 -------------
@@ -219,9 +224,10 @@ Second review
      - serious
      - A maximum port skew of 20 ps, added as inter-clock uncertainty. The
        top level must check it at SS and FF, as the integration notes state.
-     - Placement and clock-tree timing at SS and FF with the inter-clock
-       uncertainty (Runs). Sign-off timing on a routed database has not yet
-       run.
+     - Sign-off timing on the routed databases of the make signoff runs,
+       with the inter-clock uncertainty, in both modes at SS, TT and FF: the
+       crossing paths keep +8.9 ps of hold at FF and every setup path
+       at least +99.9 ps at SS (make signoff of 1b5e214).
    * - S3
      - After a core reset the fence took the region from registers that
        software may have rewritten since START, and protected the wrong

@@ -34,6 +34,30 @@ Clocks
   the block balances its two trees against each other from the ports on.
 - In scan shift both clock ports run at 200 MHz from the tester.
 
+Port timing
+-----------
+
+Input and output budgets count from the mean clock arrival at the block's
+registers, as the constraints give them. Every input port path keeps hold
+margin above its budget's minimum of 0, for the top level's own skew into
+the ports. The block's flow repairs input hold against data 20 ps earlier
+than the budget, so the margin does not depend on its wire estimates. In
+the make signoff run of 1b5e214 the least hold slack of each group was:
+
+================ ========= ========= =========
+port group       SS, func  FF, func  FF, shift
+================ ========= ========= =========
+``scan_in``      45.1 ps   19.9 ps   20.0 ps
+``fence_*``      78.7 ps   35.8 ps   35.9 ps
+``key_*``        88.2 ps   35.0 ps   35.1 ps
+``m_axi_*``      82.4 ps   36.2 ps   36.3 ps
+``s_axil_*``     77.9 ps   35.2 ps   35.2 ps
+================ ========= ========= =========
+
+The top level may therefore use up to 19 ps of skew or early data into
+``scan_in`` and 35 ps into the functional inputs at FF. ``make check-ports``
+reports every port at SS and FF in both modes.
+
 Resets
 ------
 

@@ -29,6 +29,13 @@ rebld   1      global              0            0                      hold marg
 rebld   1      detailed                                   0            17 passes, stalled 3, 78.5 min
 rebld   1      sign-off    +193.7  0    +2.3              0    15,412  ECO: clock loads LVT (make_signoff)
 rerun   1      detailed                                                hold margin 10 ps; stopped
+reord.  1      tree                                                    chains by leaf: 3,946 hold buffers
+portA   1      tree                                                    port allowance 20 ps: 4,761 buffers
+mrg10   1      tree                                                    10 ps margin: 2,979; margin kept
+mouthB  1      placed                                                  mouth blockages: rows cut, DPL fails
+r1b5e   1      global              0            0                      same databases as portA
+r1b5e   1      detailed                                   0            13 passes, 8 for two, 91.9 min
+r1b5e   1      sign-off    +99.9   0    +8.9              0    15,272  slew: 36 pins of one net over
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -40,8 +47,14 @@ rerun   1      detailed                                                hold marg
 - ``rebld`` is the ``make signoff`` rebuild from a clean checkout
   (make_signoff.rst); ``rerun`` was the same rebuild with a 10 ps hold
   margin, stopped once ``rebld`` had routed clean.
+- ``r1b5e`` is the ``make signoff`` run of 1b5e214 and ``reord.``,
+  ``portA``, ``mrg10`` and ``mouthB`` its trials from rebld's placed
+  database (make_signoff_1b5e214.rst). ``timing_paths.txt`` and
+  ``congestion.png`` are excerpts of r1b5e's final database
+  (``make excerpts``).
 - Records: first synthesis, first placements, first clock trees, global
-  route, route1's sign-off run, the make signoff run. The layout picture
-  ``layout.png`` (made by ``scripts/layout_png.py``) is the rebld run's
+  route, route1's sign-off run, the make signoff runs of 0d22e35 and
+  1b5e214. The layout picture
+  ``layout.png`` (made by ``scripts/layout_png.py``) is the r1b5e run's
   final database and ``placement.png`` is place4: flops coloured by unit,
   other cells grey, SRAMs dark, pins red.

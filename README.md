@@ -12,38 +12,44 @@ instances, one per DDR5 channel.
 
 ![Final layout of the make signoff run: cells coloured by unit, SRAMs dark, pins red](runs/layout.png)
 
-The block is **signed off**: the `signoff` command's whole run, in `func`
-and `shift` at SS, TT and FF on extracted parasitics, gives SIGNOFF PASS on
-the layout that `make signoff` rebuilt from a clean checkout to GDS
-(runs/make_signoff.rst, runs/signoff_summary.txt, runs/signoff.csv), and
-the project's own checks pass on it. A second, uninterrupted `make signoff`
-in another clean checkout rebuilt every stage's database with the same
-SHA-1 and passed again, record check included, with exit status 0. The RTL
-is frozen (see "RTL freeze"). The block is flat, so sign-off's timing is the
-flat timing.
+The block is **not signed off** at its latest commit: the `make signoff` run of
+1b5e214, rebuilt from a clean checkout to GDS in one piece, gives SIGNOFF
+FAIL on one group, `electrical`: 36 load pins of one routed net, up to
+15.1 ps over the 320 ps slew limit at FF (runs/make_signoff_1b5e214.rst).
+The miss stands in signoff/pending, so the record run on the same results
+ends SIGNOFF OPEN (runs/signoff_summary.txt, runs/signoff.csv); every other
+group and every own check passes. The run of 0d22e35 before it gave SIGNOFF
+PASS (runs/make_signoff.rst), with 6,139 hold buffers and 2.3 ps of hold at
+the scan inputs, which this run's scan order and port repair remove. The
+RTL is frozen (see "RTL freeze"). The block is flat, so sign-off's timing is
+the flat timing.
 
 ## Targets and results
 
-Figures from the `make signoff` run (runs/make_signoff.rst) unless another
-run is named.
+Figures from the `make signoff` run of 1b5e214 (runs/make_signoff_1b5e214.rst)
+unless another run is named.
 
 | item | target | measured | run |
 |---|---|---|---|
-| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +193.7 ps at SS, +307.7 at TT, +340.0 at FF | make signoff |
-| hold | 8 ps uncertainty, no violation, every corner and mode | +2.3 ps at FF, +2.9 at SS (scan inputs' port paths) | make signoff |
-| round loop, state to state | one round per clock, no exception | +466.7 ps at SS, no exception | make signoff, `make checks` |
-| cfg_clk | core_clk / 2, mean arrival within 30 ps of core_clk's | +2.0 ps at SS, -3.5 ps at FF | make signoff, `make checks` |
-| port registers | within 5% of the period (58.8 ps) of the mean arrival | at most 28.5 ps; clock skew 47.7 ps | make signoff |
+| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +99.9 ps at SS (an input port path), +238.7 at TT, +313.9 at FF | make signoff 1b5e214 |
+| hold | 8 ps uncertainty, no violation, every corner and mode | +8.9 ps at FF (a crossing path with 28 ps of uncertainty), +32.0 at SS | make signoff 1b5e214 |
+| input port hold | at least 10 ps at SS and FF in both modes, left to the top level | at least 19.9 ps | make signoff 1b5e214, `make checks` |
+| round loop, state to state | one round per clock, no exception | +470.9 ps at SS, no exception | make signoff 1b5e214, `make checks` |
+| cfg_clk | core_clk / 2, mean arrival within 30 ps of core_clk's | +2.1 ps at SS, -3.7 ps at FF | make signoff 1b5e214, `make checks` |
+| port registers | within 5% of the period (58.8 ps) of the mean arrival | at most 30.2 ps; clock skew 48.6 ps | make signoff 1b5e214 |
 | throughput | at most 26 lane cycles per node | 25.2 (12,908 cycles, 512 nodes, 1 lane) | sign-off bench, workload run |
-| cells | about 50,000 placed; at most 100,000 | 52,787 placed after the trees and repair; 45,652 synthesized | make signoff |
-| outline | 1.2:1, 45% utilization, width 0.192 n + 0.032 um | 197.792 x 164.700 um (n = 1030), 44.1% at synthesis, 49.4% final | make signoff |
-| reserved M7 tracks | empty, in the layout and the LEF abstract | 0 shapes on or beside a reserved track | make signoff, `make checks` |
-| routing | M1 to M7, no overflow, no violation | 0 overflow, 0 router violations, 0 DRC, nothing above M7 | make signoff |
-| SLVT share | at most 35% of cells; flops and clock network LVT | 0% (all 52,787 cells LVT) | make signoff, `make checks` |
-| static IR drop | 2% per rail | 0.97% VDD, 1.09% VSS | make signoff |
-| power | reported | 52.8 mW on the workload at TT | make signoff |
-| scan | 16 chains, flushed on the final netlist | 16 chains of 563 to 564 flops, 0 mismatches | make signoff, `make checks` |
-| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 28 groups passed, none open (antenna not applicable: the kit has no antenna rules) | make signoff, runs/signoff_summary.txt |
+| cells | about 50,000 placed; at most 100,000 | 51,410 placed after the trees and repair, 4,916 of them hold buffers; 45,652 synthesized | make signoff 1b5e214 |
+| outline | 1.2:1, 45% utilization, width 0.192 n + 0.032 um | 197.792 x 164.700 um (n = 1030), 44.1% at synthesis, 49.0% final | make signoff 1b5e214 |
+| reserved M7 tracks | empty, in the layout and the LEF abstract | 0 shapes on or beside a reserved track | make signoff 1b5e214, `make checks` |
+| routing | M1 to M7, no overflow, no violation | 0 overflow, 0 router violations after 13 passes, 0 DRC, nothing above M7 | make signoff 1b5e214 |
+| slew | 320 ps | **36 load pins of one net up to 335.1 ps at FF (open)** | make signoff 1b5e214 |
+| SLVT share | at most 35% of cells; flops and clock network LVT | 0% (all 51,410 cells LVT) | make signoff 1b5e214, `make checks` |
+| static IR drop | 2% per rail | 0.99% VDD, 1.12% VSS | make signoff 1b5e214 |
+| power | reported | 52.8 mW on the workload at TT | make signoff 1b5e214 |
+| scan | 16 chains, flushed on the final netlist | 16 chains of 563 to 564 flops, 0 mismatches | make signoff 1b5e214, `make checks` |
+| key material | none after KEY_CLEAR or a core reset | 0 of 3,712 lane, held-copy and key bits set, on the final netlist | make signoff 1b5e214, `make checks` |
+| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL on electrical (slew); 26 groups passed; SIGNOFF OPEN with the miss pending | make signoff 1b5e214, runs/signoff_summary.txt |
+| sign-off of the previous layout | SIGNOFF PASS | SIGNOFF PASS, 28 groups (hold +2.3 ps at FF, 6,139 hold buffers) | make signoff 0d22e35 (runs/make_signoff.rst) |
 
 Every figure that crosses an SRAM is an estimate: the SRAM models have
 typical timing only (the constraints derate them by 10% each way).
@@ -52,15 +58,17 @@ typical timing only (the constraints derate them by 10% each way).
 
 - Closed: specification, interface, plan review, fence models, reference
   model, RTL at full size with LANES = 1 (frozen), testbench (100% of lines,
-  99% of branches, mutant bars met), constraints for `func` and `shift`,
-  floorplan, pins, power grid, scan, clock trees, routing, GDS, hand-off
-  views (`make views`), the whole sign-off run and the project's checks.
-- Open: hold closes by only 2.3 ps; the tree's hold repair adds 6,139
-  buffers, mostly on scan shift paths; detailed routing takes 78 minutes
-  and stalls for three passes at two channel mouths; the ECO stage only
-  swaps cells of the same footprint, since the detailed router re-routes
-  every net once any wire is removed; the flow redoes a stage when an
-  input's date changes, not its content. Details in runs/make_signoff.rst.
+  99% of branches, mutant bars met; resets in every cycle of each event
+  crossing, from random starts too), constraints for `func` and `shift`,
+  floorplan, pins, power grid, scan (chains ordered along the clock tree),
+  clock trees, routing, GDS, hand-off views (`make views`), the project's
+  checks, and content stamps on the flow's stages.
+- Open: one routed net misses the slew limit by up to 15.1 ps (pending); the
+  mouths of the left and middle channels are still placed at about 100%
+  density, and the router spent two passes on its last eight violations
+  there; the height-6 zeroing job that catches mutant 12 runs as an extra
+  bench, which does not count at a release; the ECO stage only swaps cells
+  of the same footprint. Details in runs/make_signoff_1b5e214.rst.
 
 ## RTL freeze
 
@@ -84,14 +92,16 @@ Python 3 with pytest and pycryptodome (tests/requirements.txt), and rumur
 | command | what it does |
 |---|---|
 | `.ci/run` | installs the packages and runs the test command below |
-| `make ci` | test command: reference model tests, bench and mutants through sign-off, four-state check, flow through placement, early sign-off on the placed database, floorplan and scan checks; ends with `N passed, N failed` |
+| `make ci` | test command: reference model tests, bench, coverage and mutants through sign-off, four-state check, flow through placement, early sign-off on the placed database, floorplan and scan checks; ends with `N passed, N failed` |
 | `make model` | Murphi fence models with their fault variants (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in build/flow (the ECO stage runs before fill) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in build/flow (the ECO stage runs before fill); a stage reruns only when the content of what it reads changed (flow/stamp.py) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, constraints |
 | `make signoff` | the whole rebuild from RTL to GDS and views, the `signoff` command and the own checks; about 2 hours on 8 threads, 24 GB |
-| `make checks` | own checks on the final database: reserved tracks (layout and LEF), round-loop slack, clock arrivals and slew, Vt share, utilization and floorplan, scan shift |
+| `make checks` | own checks on the final database: reserved tracks (layout and LEF), round-loop slack, clock arrivals and slew, Vt share, scan shift, key material after KEY_CLEAR and core reset, input port hold slack, utilization and floorplan |
 | `make check-bad-inputs` | feeds each own check an input that it must reject |
 | `make bench` | `signoff run signoff/loddon_itr.toml --only lock,design,bench` |
+| `tb/run_reset_starts.sh` | the resets and crossing runs from three random starts and from all ones, and the failing inputs of the bench's newer checks |
+| `make excerpts` | worst setup path of each path group at SS and hold path at FF in both modes, and the global-route congestion picture, from the final database, in build/excerpts |
 
 Make `build/` a link to a folder outside the checkout if the disk is small.
 
