@@ -10,7 +10,7 @@ SRAM macros, a 512-bit AXI4 master, a fence port for the inline engine, a
 key sideload port and AXI4-Lite registers. The controller carries four
 instances, one per DDR5 channel.
 
-![Final layout of the make signoff run: cells coloured by unit, SRAMs dark, pins red](runs/layout.png)
+![Final layout of the make signoff run of 1b5e214: cells coloured by unit, SRAMs dark, pins red](runs/layout.png)
 
 The block is **not signed off** at its latest commit: the `make signoff` run of
 1b5e214, rebuilt from a clean checkout to GDS in one piece, gives SIGNOFF
@@ -19,8 +19,9 @@ FAIL on one group, `electrical`: 36 load pins of one routed net, up to
 The miss stands in signoff/pending, so the record run on the same results
 ends SIGNOFF OPEN (runs/signoff_summary.txt, runs/signoff.csv); every other
 group and every own check passes. The run of 0d22e35 before it gave SIGNOFF
-PASS (runs/make_signoff.rst), with 6,139 hold buffers and 2.3 ps of hold at
-the scan inputs, which this run's scan order and port repair remove. The
+PASS (runs/make_signoff.rst) with 6,139 hold buffers and 2.3 ps of hold at
+the scan inputs; the scan order and port repair of 1b5e214 bring the final
+database to 4,916 hold buffers and every input port to at least 19.9 ps. The
 RTL is frozen (see "RTL freeze"). The block is flat, so sign-off's timing is
 the flat timing.
 
