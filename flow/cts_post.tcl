@@ -103,5 +103,6 @@ source $::env(PROJECT_FLOW)/flow.sdc
 # three BUFx2 on the port and scan paths.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper
+source $::env(PROJECT_FLOW)/mouths.tcl
 detailed_placement
 check_placement -verbose

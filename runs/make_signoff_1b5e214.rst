@@ -127,6 +127,38 @@ with the flow's 20% margin; the routed net came out much longer. The next
 run must split or shorten it before routing; padding the cells in the
 mouths is being tried for both this net and the last routing passes.
 
+Mouth padding trial
+-------------------
+
+Trial ``padE`` took this run's placed database and flow, and padded every
+cell whose centre lies in the 17 um above a channel by one site on each
+side before the tree's detailed placement (``flow/mouths.tcl``, 4,657
+cells). The hot 5 um bins at the left and middle mouths fell from 91 to
+100% to 80 to 87%, and it routed to GDS on the same loaded machine:
+
+======================================  ==============  ==============
+                                        1b5e214         padE
+======================================  ==============  ==============
+router violations by pass               19,700, 3,984,  19,141, 3,607,
+                                        3,094, 572,     2,740, 405,
+                                        365, 201, 158,  106, 64, 29,
+                                        86, 57, 27, 8,  12, 8, 8, 8, 0
+                                        8, 0
+passes after pass 3, elapsed            44.9 min        12.0 min
+net4828's worst load slew, FF           335.1 ps        156.6 ps
+slew violations (sign-off)              36 pins         0
+======================================  ==============  ==============
+
+``signoff run -D variant=padE`` on the trial's results passes 28 groups,
+record included (setup +90.4 ps at SS, hold +10.2 ps at FF, 52.8 mW). Its
+one failure is the pending row of this run's slew miss, which names
+nothing that fails on the trial. The trial is not a ``make signoff`` and
+signs nothing off. The last eight violations still sat at the
+mouths for three passes, but those passes took under half a minute each,
+and the one that cleared them 4.4 minutes.
+The padding is in the flow from the commit after this record; no
+``make signoff`` has run with it yet.
+
 Own checks
 ----------
 
@@ -141,9 +173,5 @@ What was not run
 ----------------
 
 - The detailed-routing time was not measured on a quiet machine.
-- The mouth padding trial (``padE``: cells in the 17 um above each channel
-  padded by a site each side before the tree's detailed placement, which
-  took the hot bins from 91 to 98% down to 80 to 87%) had not finished
-  routing when this record was written.
 - The whole make signoff took 170 minutes on the loaded machine, against
   112 for 0d22e35 on a quiet one.

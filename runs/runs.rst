@@ -36,6 +36,8 @@ mouthB  1      placed                                                  mouth blo
 r1b5e   1      global              0            0                      same databases as portA
 r1b5e   1      detailed                                   0            13 passes, 8 for two, 91.9 min
 r1b5e   1      sign-off    +99.9   0    +8.9              0    15,272  slew: 36 pins of one net over
+padE    1      detailed                                   0            mouths padded: 12 passes, tail 12 min
+padE    1      sign-off                                                electrical clean; padding adopted
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -48,8 +50,8 @@ r1b5e   1      sign-off    +99.9   0    +8.9              0    15,272  slew: 36 
   (make_signoff.rst); ``rerun`` was the same rebuild with a 10 ps hold
   margin, stopped once ``rebld`` had routed clean.
 - ``r1b5e`` is the ``make signoff`` run of 1b5e214 and ``reord.``,
-  ``portA``, ``mrg10`` and ``mouthB`` its trials from rebld's placed
-  database (make_signoff_1b5e214.rst). ``timing_paths.txt`` and
+  ``portA``, ``mrg10``, ``mouthB`` and ``padE`` its trials from rebld's or
+  its own placed database (make_signoff_1b5e214.rst). ``timing_paths.txt`` and
   ``congestion.png`` are excerpts of r1b5e's final database
   (``make excerpts``).
 - Records: first synthesis, first placements, first clock trees, global

@@ -64,12 +64,14 @@ typical timing only (the constraints derate them by 10% each way).
   floorplan, pins, power grid, scan (chains ordered along the clock tree),
   clock trees, routing, GDS, hand-off views (`make views`), the project's
   checks, and content stamps on the flow's stages.
-- Open: one routed net misses the slew limit by up to 15.1 ps (pending); the
-  mouths of the left and middle channels are still placed at about 100%
-  density, and the router spent two passes on its last eight violations
-  there; the height-6 zeroing job that catches mutant 12 runs as an extra
-  bench, which does not count at a release; the ECO stage only swaps cells
-  of the same footprint. Details in runs/make_signoff_1b5e214.rst.
+- Open: one routed net misses the slew limit by up to 15.1 ps (pending).
+  The flow now pads the cells above the channels' mouths, which were placed
+  at about 100% density; a trial of it routed that net at 156.6 ps, passed
+  every electrical item and shortened the router's tail from 45 to 12
+  minutes, but no `make signoff` has run with it yet. The height-6 zeroing
+  job that catches mutant 12 runs as an extra bench, which does not count
+  at a release. The ECO stage only swaps cells of the same footprint.
+  Details in runs/make_signoff_1b5e214.rst.
 
 ## RTL freeze
 
