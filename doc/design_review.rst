@@ -163,7 +163,9 @@ First review
        passes in the first rows above the read-staging channel, whose mouth
        placement packs to about 100%, and one net across the middle
        channel's mouth misses the slew limit after routing (make signoff of
-       1b5e214). Open.
+       1b5e214). The flow now pads the cells above each mouth; the trial
+       padE routed with no slew miss and a 12-minute tail. Open until a
+       make signoff runs with it.
    * - R12
      - With the two clock trees built apart, the configuration copied at
        START failed hold by about 130 ps on some 400 bits.
