@@ -80,6 +80,9 @@ VIEW_CORNER_LIBS = $(shell $(ORFS) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_N
 VIEW_RUN = VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
            openroad -exit -no_init -no_splash -threads 4 flow/views.tcl
 
+# The run that the manifest names: the make goal and its start.
+VIEW_RUN_NAME := make $(or $(MAKECMDGOALS),all), started $(shell date -u +%Y-%m-%dT%H:%MZ)
+
 .PHONY: views
 views: final
 	rm -rf $(VIEW_DIR)
@@ -97,4 +100,10 @@ views: final
 	mkdir -p $(VIEW_DIR)/constraints
 	cp constraints/func.sdc constraints/shift.sdc constraints/interfaces.tcl $(VIEW_DIR)/constraints/
 	mv $(VIEW_DIR)/*.log $(VIEW_DIR)/work/
-	ls -l $(VIEW_DIR)
+	$(OPENROAD_PYTHON) scripts/reserved_tracks.py $(FLOW_RESULTS)/6_final.odb --lef $(VIEW_DIR)/loddon_itr.lef \
+	  --report $(VIEW_DIR)/reports/reserved_tracks.rpt >$(VIEW_DIR)/work/reserved_tracks.log 2>&1
+	$(CHECK_ENV) LOOP_REPORT=$(VIEW_DIR)/reports/round_loop_slack.rpt \
+	  $(OPENROAD_TCL) scripts/round_loop_slack.tcl >$(VIEW_DIR)/work/round_loop_slack.log 2>&1
+	$(PYTHON) scripts/port_models.py $(VIEW_DIR) --constraints constraints --report $(VIEW_DIR)/reports/port_models.rpt \
+	  --lef $(VIEW_DIR)/loddon_itr.lef --rst $(VIEW_DIR)/work/port_models.rst --run "$(VIEW_RUN_NAME)"
+	$(PYTHON) scripts/views_manifest.py $(VIEW_DIR) --run "$(VIEW_RUN_NAME)"

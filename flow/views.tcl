@@ -20,6 +20,20 @@ read_spef $::env(VIEW_SPEF)
 # The model carries the block's own insertion delay in its arcs; the
 # constraints set no source latency.
 set_clock_latency -source 0 [all_clocks]
+
+# The port budgets count from each clock's mean arrival at the registers.
+# Written beside the model, so that the port table can set the model's
+# requirements against the budgets.
+set arrivals [open [file join $::env(VIEW_DIR) $::env(VIEW_CORNER)_clock_arrival.txt] w]
+puts $arrivals "# mean rising arrival at the registers, ps from the clock port's edge, corner $::env(VIEW_CORNER)"
+foreach clock {core_clk cfg_clk} {
+  lassign [::clock_arrival::measure $clock] measured pins means
+  if {[dict size $means] != 1} {
+    error "expected one corner's mean arrival of $clock, got [dict size $means]"
+  }
+  puts $arrivals "$clock [format %.1f [expr {[lindex [dict values $means] 0] * 1e12}]]"
+}
+close $arrivals
 set name loddon_itr_$::env(VIEW_CORNER)
 write_timing_model -library_name $name [file join $::env(VIEW_DIR) $name.lib]
 

@@ -18,7 +18,7 @@ OPENROAD_TCL = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 .PHONY: checks check-tracks check-loops check-clocks check-vt check-scan check-keys check-ports check-utilization \
         check-bad-inputs check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan \
-        check-bad-keys check-bad-ports check-bad-utilization
+        check-bad-keys check-bad-ports check-bad-utilization check-bad-views
 
 checks: check-tracks check-loops check-clocks check-vt check-scan check-keys check-ports check-utilization
 
@@ -64,7 +64,7 @@ check-keys:
 BAD_DIR := $(CHECK_DIR)/bad
 
 check-bad-inputs: check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan check-bad-keys \
-                  check-bad-utilization
+                  check-bad-ports check-bad-utilization check-bad-views
 
 # An M7 wire on the reserved track nearest the die centre, and the abstract as
 # OpenROAD writes it, with nearby M7 shapes merged across reserved tracks
@@ -132,3 +132,19 @@ check-bad-utilization:
 	mkdir -p $(BAD_DIR)
 	! LODDON_UTILIZATION_MAX=0.10 $(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_ODB) flow/config.mk --final >$(BAD_DIR)/floorplan_final.rpt 2>&1
 	@echo "check-bad-utilization: the 10% ceiling failed the check, as it must"
+
+# The port table with the AXI4 master's budget taken out of the constraints,
+# and the manifest of a views folder with one view missing and a stray file
+check-bad-views:
+	rm -rf $(BAD_DIR)/views $(BAD_DIR)/constraints
+	mkdir -p $(BAD_DIR)/constraints
+	cp constraints/interfaces.tcl constraints/func.sdc $(BAD_DIR)/constraints/
+	sed -i '/^budget .* m_axi_\*/d' $(BAD_DIR)/constraints/interfaces.tcl
+	! $(PYTHON) scripts/port_models.py $(VIEW_DIR) --constraints $(BAD_DIR)/constraints --report $(BAD_DIR)/port_models.rpt
+	cp -rs $(abspath $(VIEW_DIR)) $(BAD_DIR)/views
+	rm -f $(BAD_DIR)/views/loddon_itr.lef $(BAD_DIR)/views/MANIFEST.txt
+	echo stray >$(BAD_DIR)/views/stray.txt
+	! $(PYTHON) scripts/views_manifest.py $(BAD_DIR)/views --run check-bad-views
+	rm $(BAD_DIR)/views/stray.txt
+	! $(PYTHON) scripts/views_manifest.py $(BAD_DIR)/views --run check-bad-views
+	@echo "check-bad-views: the missing budget, the stray file and the missing view failed, as they must"

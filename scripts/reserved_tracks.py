@@ -264,6 +264,8 @@ def main():
             distance = max(x0 - track, track - x1, 0)
             violations.append((kind, owner, (x0, y0, x1, y1), track, distance, clearance))
 
+    lef_checked = 0
+
     # LEF ABSTRACT
     # The abstract must leave the same tracks open: its M7 pins and
     # obstructions are held to the same clearance.
@@ -272,7 +274,6 @@ def main():
         if not os.path.isfile(args.lef):
             report.fail(f"missing input {args.lef}")
             report.finish()
-        lef_checked = 0
         for shape_layer, kind, owner, (x0, y0, x1, y1) in lef_shapes(args.lef, dbu):
             if shape_layer != LAYER:
                 continue
@@ -291,6 +292,12 @@ def main():
 
     detail = ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())) or "none"
     report.say(f"checked      {checked} shapes on {LAYER} ({detail}) of {scanned} on all layers")
+    # The two sources apart: shapes of the routed database, and of the abstract.
+    touching_db = len({(kind, owner, box) for kind, owner, box, *_ in violations if not kind.startswith("lef ")})
+    touching_lef = len({(kind, owner, box) for kind, owner, box, *_ in violations if kind.startswith("lef ")})
+    report.say(f"layout       {checked - lef_checked} {LAYER} shapes checked in the database, {touching_db} on or beside a reserved track")
+    if args.lef:
+        report.say(f"abstract     {lef_checked} {LAYER} shapes checked in the LEF, {touching_lef} on or beside a reserved track")
     report.say(f"limit        no shape within {LAYER} spacing of a reserved wire: "
                f"{(top_half + narrow) / dbu:.3f} um from a track centre, "
                f"{(top_half + layer.getSpacing(10 * top_half)) / dbu:.3f} um for a wide shape")
