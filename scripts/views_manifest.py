@@ -19,7 +19,7 @@ VIEWS = [
     ("loddon_itr.lef", "LEF abstract: pins, supply pins on M9, obstructions; M7 obstructions are the routed "
                        "shapes, so every reserved track stays open", "-"),
     ("loddon_itr.v", "final netlist of the routed database, without tap and filler cells", "-"),
-    ("loddon_itr.spef", "parasitics extracted from the routed database", "RC of the flow's extraction rules"),
+    ("loddon_itr.spef", "parasitics extracted from the routed database by the flow's extraction rules", "every corner"),
     ("loddon_itr_slow.lib", "timing model, block insertion delay in its arcs, no port drivers", "SS 0.63 V 100 C, func"),
     ("loddon_itr_typical.lib", "timing model, block insertion delay in its arcs, no port drivers", "TT 0.70 V 25 C, func"),
     ("loddon_itr_fast.lib", "timing model, block insertion delay in its arcs, no port drivers", "FF 0.77 V 0 C, func"),
@@ -35,8 +35,10 @@ VIEWS = [
                                      "with its path and the exceptions that cover it", "SS, func"),
     ("reports/port_models.rpt", "each port group's setup and hold requirement or clock-to-output delay "
                                 "from the SS and FF models, beside its budget", "SS and FF, func"),
-    ("work/*", "logs of the view sessions and OpenROAD's own abstract (which fails the reserved-track "
-               "check; not for use)", "-"),
+    ("work/abstract_merged.lef", "OpenROAD's own abstract, whose merged M7 obstructions cover reserved tracks "
+                                 "(fails the reserved-track check); kept for comparison, not for use", "-"),
+    ("work/port_models.rst", "the port table of reports/port_models.rpt for the integration notes", "SS and FF, func"),
+    ("work/*.log", "log of a view session or report script", "-"),
 ]
 
 
