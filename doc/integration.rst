@@ -22,6 +22,11 @@ Placement
   them up with the top level's own in both orientations.
 - Connect power on M9, where the block has its supply pins. M8 and M9 carry
   the block's straps.
+- Signal pins lie on three edges: the AXI4 master on the south edge (M5),
+  the fence and key ports on the west edge (M4), and the clocks, resets,
+  AXI4-Lite port, ``irq`` and scan ports on the north edge (M5). The counts
+  by edge and layer are in the table under "Port timing of the hand-off
+  models".
 
 Clocks
 ------
@@ -33,6 +38,25 @@ Clocks
   corners. The block's constraints take it as inter-clock uncertainty, and
   the block balances its two trees against each other from the ports on.
 - In scan shift both clock ports run at 200 MHz from the tester.
+- The timing models carry the block's clock insertion in their arcs: each
+  setup, hold and clock-to-output figure counts from the edge at the clock
+  port. The mean rising arrival at the registers, from the port, as the
+  models' own sessions measured it (no driver on the port) was
+  265.9 ps for ``core_clk`` and 288.8 ps for ``cfg_clk`` at SS, 202.4 and
+  213.0 at TT, and 165.2 and 168.7 at FF (``*_clock_arrival.txt`` among
+  the views, from the make signoff run of 7f9aa5e).
+  The top level balances its own registers against these figures.
+- The two trees are balanced against each other for a BUFx4 driving each
+  clock port, as the constraints assume. ``core_clk``'s port loads
+  17.7 fF and ``cfg_clk``'s 0.76 fF, so the edge at the
+  ``core_clk`` port depends far more on its driver: with an ideal edge at
+  both ports (the model sessions) ``core_clk``'s registers are reached
+  22.9 ps earlier than ``cfg_clk``'s at SS, against
+  1.0 ps with BUFx4 drivers in sign-off. Drive ``core_clk``
+  with a cell of about BUFx4's strength, or check the difference of the
+  two mean arrivals (at most 30 ps at SS and FF) with the top level's own
+  drivers. The scalar clock-tree figures of the models do not follow the
+  driver's slew.
 
 Port timing
 -----------
@@ -42,20 +66,21 @@ registers, as the constraints give them. Every input port path keeps hold
 margin above its budget's minimum of 0, for the top level's own skew into
 the ports. The block's flow repairs input hold against data 20 ps earlier
 than the budget, so the margin does not depend on its wire estimates. In
-the make signoff run of 1b5e214 the least hold slack of each group was:
+the make signoff run of 7f9aa5e (release 1.0) the least hold slack of each
+group was:
 
 ================ ========= ========= =========
 port group       SS, func  FF, func  FF, shift
 ================ ========= ========= =========
-``scan_in``      45.1 ps   19.9 ps   20.0 ps
-``fence_*``      78.7 ps   35.8 ps   35.9 ps
-``key_*``        88.2 ps   35.0 ps   35.1 ps
-``m_axi_*``      82.4 ps   36.2 ps   36.3 ps
-``s_axil_*``     77.9 ps   35.2 ps   35.2 ps
+``scan_in``      52.0 ps   26.1 ps   26.2 ps
+``fence_*``      79.0 ps   36.0 ps   36.1 ps
+``key_*``        86.6 ps   33.6 ps   33.7 ps
+``m_axi_*``      76.5 ps   33.0 ps   33.1 ps
+``s_axil_*``     78.0 ps   35.1 ps   35.1 ps
 ================ ========= ========= =========
 
-The top level may therefore use up to 19 ps of skew or early data into
-``scan_in`` and 35 ps into the functional inputs at FF. ``make check-ports``
+The top level may therefore use up to 26 ps of skew or early data into
+``scan_in`` and 33 ps into the functional inputs at FF. ``make check-ports``
 reports every port at SS and FF in both modes.
 
 Resets
@@ -173,9 +198,46 @@ Test
 Power
 -----
 
-The block keeps its static drop within 2% of the supply on each rail, at its
-M9 pins. The top level's grid drop to those pins adds to it, so the
-controller's budget must allow for both.
+- The specification allows 2% of the supply as static drop on each rail.
+  In the make signoff run of 7f9aa5e (release 1.0) the block's own drop,
+  fed over its M9 supply pins, was 0.98% on VDD and 1.10% on VSS, with each
+  SRAM taken at 2.5 mW. That leaves 1.02% of VDD and 0.90% of VSS for the
+  top level's grid down to the M9 pins, if the two together are held to
+  2%.
+- Power on the sign-off workload (the testbench's workload run, at TT,
+  0.70 V, 25 C) was 52.8 mW for one instance (clock network 7.7 mW,
+  leakage 0.84 mW; 1,052 nJ over the 19.9 us window), as the ``signoff``
+  command's power group reports it. The four instances draw about four
+  times that while all rebuild at once.
+
+Port timing of the hand-off models
+----------------------------------
+
+The table below is generated from the SS and FF timing models and the port
+budgets by ``scripts/port_models.py`` (``make views`` writes it as
+``reports/port_models.rpt``). For each port group it gives the worst setup
+or hold requirement of the inputs, or the latest and earliest
+clock-to-output delay of the outputs at 4 fF, all from the edge at the clock
+port, and sets them against the budget. "Left to top" is the part of the
+cycle that the model leaves the top level, counted from its registers at
+the block's mean register arrival, which is how the budgets count; the
+setup margin is that less the budget. The hold margin is the mean arrival
+less the hold requirement for inputs, and the earliest clock-to-output less
+the mean arrival for outputs, since each budget allows data to change at
+the mean arrival.
+
+The models leave out the block's on-chip variation derates (5% each way:
+a model written with the derates set to 1.0 was the same), its clock
+uncertainty and the BUFx4 that sign-off puts at each port, so their margins
+are wider than sign-off's flat figures. At FF the models give the
+``m_axi_`` inputs +59.8 ps of hold where the flat timing gives 33.0 ps
+("Port timing" above), and at SS a setup margin of +196.0 ps where the
+least flat setup slack of a port path is +90.4 ps (``m_axi_wready`` into
+the flop of ``m_axi_wlast``). A top level that times the block from the
+models should apply its own derates and uncertainty to the block's arcs as
+well.
+
+.. include:: port_timing.inc
 
 Hand-off views
 --------------
@@ -203,12 +265,20 @@ file                          contents
 ``loddon_itr.spef``           parasitics extracted from the routed database
 ``constraints/``              the SDC of each mode (``func.sdc``,
                               ``shift.sdc``) and the port budgets they share
+``*_clock_arrival.txt``       each corner's mean register arrival from the
+                              clock ports, from its model session
+``reports/``                  the reserved-track report (the routed database
+                              and the LEF abstract, each with the M7 shapes
+                              checked and the count on or beside a reserved
+                              track), the round-loop report (each lane's
+                              worst state-to-state setup slack at SS, with
+                              its path, and the exceptions that cover it),
+                              and the port table above
+``MANIFEST.txt``              each file with what it is, its corner or mode,
+                              size and SHA-256, and the run and commit that
+                              made it
 ============================= ==============================================
 
-The reserved-track report (``make checks``, ``build/checks``) covers both
-the routed database and the LEF abstract.
+The timing models describe the functional mode. Scan shift is timed at the
+top level from the netlist, the SPEF and ``shift.sdc``.
 
-Place the block at an x that is a multiple of 0.192 um, R0 or MY. The
-timing models include the block's own clock insertion in their arcs (a mean
-register arrival of about 290 ps at SS and 175 ps at FF in the make signoff
-run).
