@@ -38,6 +38,10 @@ r1b5e   1      detailed                                   0            13 passes
 r1b5e   1      sign-off    +99.9   0    +8.9              0    15,272  slew: 36 pins of one net over
 padE    1      detailed                                   0            mouths padded: 12 passes, tail 12 min
 padE    1      sign-off                                                electrical clean; padding adopted
+clos.   1      detailed                                   0            12 passes, 8 for three, 53.0 min
+clos.   1      sign-off    +90.4   0    +10.2             0    15,274  SIGNOFF PASS (release_1_0.rst)
+rel10   1      detailed                                   0            same databases as clos.
+rel10   1      sign-off    +90.4   0    +10.2             0    15,274  release 1.0: release bars pass
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -51,12 +55,18 @@ padE    1      sign-off                                                electrica
   margin, stopped once ``rebld`` had routed clean.
 - ``r1b5e`` is the ``make signoff`` run of 1b5e214 and ``reord.``,
   ``portA``, ``mrg10``, ``mouthB`` and ``padE`` its trials from rebld's or
-  its own placed database (make_signoff_1b5e214.rst). ``timing_paths.txt`` and
-  ``congestion.png`` are excerpts of r1b5e's final database
-  (``make excerpts``).
+  its own placed database (make_signoff_1b5e214.rst).
+- ``clos.`` is the ``make signoff`` run of 523966a and ``rel10`` that of
+  7f9aa5e, the release commit; their stage databases and netlists have
+  the same SHA-1, and their SPEF differs only in its date line
+  (release_1_0.rst). ``timing_paths.txt`` and ``congestion.png`` are
+  excerpts of that final database (``make excerpts``, run on clos.'s
+  copy), and
+  ``views_manifest.txt``, ``reserved_tracks.txt`` and ``round_loop.txt``
+  of its hand-off views.
 - Records: first synthesis, first placements, first clock trees, global
   route, route1's sign-off run, the make signoff runs of 0d22e35 and
   1b5e214. The layout picture
-  ``layout.png`` (made by ``scripts/layout_png.py``) is the r1b5e run's
+  ``layout.png`` (made by ``scripts/layout_png.py``) is the rel10 run's
   final database and ``placement.png`` is place4: flops coloured by unit,
   other cells grey, SRAMs dark, pins red.

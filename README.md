@@ -10,68 +10,103 @@ SRAM macros, a 512-bit AXI4 master, a fence port for the inline engine, a
 key sideload port and AXI4-Lite registers. The controller carries four
 instances, one per DDR5 channel.
 
-![Final layout of the make signoff run of 1b5e214: cells coloured by unit, SRAMs dark, pins red](runs/layout.png)
+![Final layout of the make signoff run of 7f9aa5e: cells coloured by unit, SRAMs dark, pins red](runs/layout.png)
 
-The block is **not signed off** at its latest commit: the `make signoff` run of
-1b5e214, rebuilt from a clean checkout to GDS in one piece, gives SIGNOFF
-FAIL on one group, `electrical`: 36 load pins of one routed net, up to
-15.1 ps over the 320 ps slew limit at FF (runs/make_signoff_1b5e214.rst).
-The miss stands in signoff/pending, so the record run on the same results
-ends SIGNOFF OPEN (runs/signoff_summary.txt, runs/signoff.csv); every other
-group and every own check passes. The run of 0d22e35 before it gave SIGNOFF
-PASS (runs/make_signoff.rst) with 6,139 hold buffers and 2.3 ps of hold at
-the scan inputs; the scan order and port repair of 1b5e214 bring the final
-database to 4,916 hold buffers and every input port to at least 19.9 ps. The
+**Release 1.0 is signed off.** The `make signoff` run of commit 7f9aa5e,
+rebuilt from a clean checkout to GDS and the hand-off views in one piece,
+gives SIGNOFF PASS (28 groups) and every own check and the four-state
+simulation pass; `signoff run signoff/loddon_itr.toml --release` on its
+results passes too (runs/release_1_0.rst, runs/signoff_summary.txt). The
 RTL is frozen (see "RTL freeze"). The block is flat, so sign-off's timing is
 the flat timing.
 
 ## Targets and results
 
-Figures from the `make signoff` run of 1b5e214 (runs/make_signoff_1b5e214.rst)
-unless another run is named.
+Every figure comes from the `make signoff` run of 7f9aa5e (release 1.0,
+runs/release_1_0.rst) unless the row names another run.
 
 | item | target | measured | run |
 |---|---|---|---|
-| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +99.9 ps at SS (an input port path), +238.7 at TT, +313.9 at FF | make signoff 1b5e214 |
-| hold | 8 ps uncertainty, no violation, every corner and mode | +8.9 ps at FF (a crossing path with 28 ps of uncertainty), +32.0 at SS | make signoff 1b5e214 |
-| input port hold | at least 10 ps at SS and FF in both modes, left to the top level | at least 19.9 ps | make signoff 1b5e214, `make checks` |
-| round loop, state to state | one round per clock, no exception | +470.9 ps at SS, no exception | make signoff 1b5e214, `make checks` |
-| cfg_clk | core_clk / 2, mean arrival within 30 ps of core_clk's | +2.1 ps at SS, -3.7 ps at FF | make signoff 1b5e214, `make checks` |
-| port registers | within 5% of the period (58.8 ps) of the mean arrival | at most 30.2 ps; clock skew 48.6 ps | make signoff 1b5e214 |
-| throughput | at most 26 lane cycles per node | 25.2 (12,908 cycles, 512 nodes, 1 lane) | sign-off bench, workload run |
-| cells | about 50,000 placed; at most 100,000 | 51,410 placed after the trees and repair, 4,916 of them hold buffers; 45,652 synthesized | make signoff 1b5e214 |
-| outline | 1.2:1, 45% utilization, width 0.192 n + 0.032 um | 197.792 x 164.700 um (n = 1030), 44.1% at synthesis, 49.0% final | make signoff 1b5e214 |
-| reserved M7 tracks | empty, in the layout and the LEF abstract | 0 shapes on or beside a reserved track | make signoff 1b5e214, `make checks` |
-| routing | M1 to M7, no overflow, no violation | 0 overflow, 0 router violations after 13 passes, 0 DRC, nothing above M7 | make signoff 1b5e214 |
-| slew | 320 ps | **36 load pins of one net up to 335.1 ps at FF (open)** | make signoff 1b5e214 |
-| SLVT share | at most 35% of cells; flops and clock network LVT | 0% (all 51,410 cells LVT) | make signoff 1b5e214, `make checks` |
-| static IR drop | 2% per rail | 0.99% VDD, 1.12% VSS | make signoff 1b5e214 |
-| power | reported | 52.8 mW on the workload at TT | make signoff 1b5e214 |
-| scan | 16 chains, flushed on the final netlist | 16 chains of 563 to 564 flops, 0 mismatches | make signoff 1b5e214, `make checks` |
-| key material | none after KEY_CLEAR or a core reset | 0 of 3,712 lane, held-copy and key bits set, on the final netlist | make signoff 1b5e214, `make checks` |
-| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL on electrical (slew); 26 groups passed; SIGNOFF OPEN with the miss pending | make signoff 1b5e214, runs/signoff_summary.txt |
-| sign-off of the previous layout | SIGNOFF PASS | SIGNOFF PASS, 28 groups (hold +2.3 ps at FF, 6,139 hold buffers) | make signoff 0d22e35 (runs/make_signoff.rst) |
+| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +90.4 ps at SS (m_axi_wready, an input port path), +232.3 at TT, +309.4 at FF | make signoff 7f9aa5e |
+| hold | 8 ps uncertainty, no violation, every corner and mode | +10.2 ps at FF (a core_clk to cfg_clk path with 28 ps of uncertainty), +33.6 at SS | make signoff 7f9aa5e |
+| input port hold | at least 10 ps at SS and FF in both modes, left to the top level | at least 26.1 ps (scan_in), 33.0 ps on the functional inputs | make signoff 7f9aa5e, `make checks` |
+| round loop, state to state | one round per clock, no exception | +477.9 ps at SS, no exception | make signoff 7f9aa5e, `make views` |
+| cfg_clk | core_clk / 2, mean arrival within 30 ps of core_clk's | +0.2 ps at SS, -5.0 ps at FF | make signoff 7f9aa5e, `make checks` |
+| port registers | within 5% of the period (58.8 ps) of the mean arrival | at most 29.7 ps; clock skew 47.2 ps | make signoff 7f9aa5e |
+| throughput | at most 26 lane cycles per node | 25.2 (12,908 cycles for 512 nodes, 1 lane): 33.7 M nodes/s at 0.85 GHz | make signoff 7f9aa5e, bench workload run |
+| cells | about 50,000 placed; at most 100,000 | 51,413 placed after the trees and repair, 4,913 of them hold buffers; 45,652 synthesized | make signoff 7f9aa5e |
+| outline | 1.2:1, 45% utilization, width 0.192 n + 0.032 um | 197.792 x 164.700 um (n = 1030), 44.1% at synthesis, 49.0% final | make signoff 7f9aa5e |
+| reserved M7 tracks | empty, in the layout and the LEF abstract | 5,493 M7 shapes in the layout and 5,493 in the abstract, 0 on or beside a reserved track | make signoff 7f9aa5e, `make views` |
+| routing | M1 to M7, no overflow, no violation | 0 overflow; router violations 19,141, 3,607, 2,740, 405, 106, 64, 29, 12, 8, 8, 8, 0 over 12 passes; 0 DRC; nothing above M7 | make signoff 7f9aa5e |
+| slew | 320 ps | met in every corner and mode | make signoff 7f9aa5e |
+| SLVT share | at most 35% of cells; flops and clock network LVT | 0% (all cells LVT) | make signoff 7f9aa5e, `make checks` |
+| static IR drop | 2% per rail | 0.98% VDD, 1.10% VSS | make signoff 7f9aa5e |
+| power | reported | 52.8 mW on the workload at TT | make signoff 7f9aa5e |
+| scan | 16 chains, flushed on the final netlist | 16 chains of 563 to 564 flops, 0 mismatches | make signoff 7f9aa5e, `make checks` |
+| key material | none after KEY_CLEAR or a core reset | 0 of 3,712 lane, held-copy and key bits set, on the final netlist | make signoff 7f9aa5e, `make checks` |
+| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 groups; release bars pass | make signoff 7f9aa5e, runs/signoff_summary.txt |
+| closure run before the release | SIGNOFF PASS | SIGNOFF PASS, 28 groups, the same figures | make signoff 523966a (runs/release_1_0.rst) |
 
 Every figure that crosses an SRAM is an estimate: the SRAM models have
 typical timing only (the constraints derate them by 10% each way).
 
-## Status
+## Throughput and lane count
 
-- Closed: specification, interface, plan review, fence models, reference
-  model, RTL at full size with LANES = 1 (frozen), testbench (100% of lines,
-  99% of branches, mutant bars met; resets in every cycle of each event
-  crossing, from random starts too), constraints for `func` and `shift`,
-  floorplan, pins, power grid, scan (chains ordered along the clock tree),
-  clock trees, routing, GDS, hand-off views (`make views`), the project's
-  checks, and content stamps on the flow's stages.
-- Open: one routed net misses the slew limit by up to 15.1 ps (pending).
-  The flow now pads the cells above the channels' mouths, which were placed
-  at about 100% density; a trial of it routed that net at 156.6 ps, passed
-  every electrical item and shortened the router's tail from 45 to 12
-  minutes, but no `make signoff` has run with it yet. The height-6 zeroing
-  job that catches mutant 12 runs as an extra bench, which does not count
-  at a release. The ECO stage only swaps cells of the same footprint.
-  Details in runs/make_signoff_1b5e214.rst.
+One hash lane takes a node every 25 cycles and presents its digest 26
+cycles after taking the message. The workload run of the sign-off bench
+measured 12,908 cycles for 512 nodes, 25.2 cycles per node, which is
+33.7 M nodes/s at 0.85 GHz for one instance (the specification, "Throughput
+figure").
+
+LANES, the only parameter of the top level, is 1. It was chosen from trial
+synthesis and placement as the count that brings the placed cells nearest
+the planned 50,000 once the clock tree and hold buffers are in:
+
+| LANES | cells after synthesis | after the tree and hold repair | run |
+|---|---|---|---|
+| 1 | 46,498 | 50,463 | first synthesis, cts3 |
+| 2 | 63,566 | 74,662 | first synthesis, cts1 |
+| 3 | 80,658 | not placed | first synthesis |
+
+Two lanes would halve the cycles per node but add about 24,000 cells
+(the specification, "Units"). The release has 45,652 cells after
+synthesis and 51,413 placed.
+
+## Release 1.0
+
+- Release commit: 7f9aa5e. Its `make signoff` from a clean checkout, in one
+  piece (eight threads), gives SIGNOFF PASS; the record run
+  (`signoff run ... --record`) and the release run (`--release`) on its
+  results pass, with nothing open.
+  Record: runs/release_1_0.rst.
+- Signed off: function (bench, gate-level simulation, coverage, mutants),
+  logic (equivalence, structure, crossings), timing in `func` and `shift` at
+  SS, TT and FF, layout (placement, routing, grid, power, static drop), DRC
+  and LVS as the `signoff` command runs them, and the goals of the locked
+  limits.
+- Hand-off set (`make views`, build/views): GDS, LEF abstract, netlist,
+  SPEF, timing models at SS, TT and FF, the SDC of each mode with the port
+  budgets, the reserved-track, round-loop and port-model reports, and a
+  manifest. Excerpts in runs/views_manifest.txt, runs/reserved_tracks.txt
+  and runs/round_loop.txt; integration notes in doc/integration.rst.
+- Open, with reasons:
+  - The detailed router stood at 8 violations for three passes (each under
+    a minute) before clearing them, so its count did not fall on every
+    pass. The eight were M3 spacing to supply shapes and one M2 short,
+    above the left and middle channels (runs/release_1_0.rst).
+  - The height-6 zeroing job that catches mutant 12 runs as an extra bench,
+    which does not count at a release: the release's mutant figure is 26 of
+    30 (the bar is 26).
+  - The SRAM models have typical timing only; figures across them are
+    estimates.
+  - The timing models describe `func` only; scan shift is timed at the top
+    level from the netlist, SPEF and `shift.sdc`.
+  - The models leave out the block's derates and clock uncertainty, so
+    their port margins are wider than the flat sign-off figures
+    (doc/integration.rst, "Port timing of the hand-off models").
+  - The ECO stage only swaps cells of the same footprint.
+  - Detailed routing took 53.0 minutes on eight threads, measured with other
+    runs on the machine; no quiet-machine time was taken.
 
 ## RTL freeze
 
@@ -98,7 +133,7 @@ Python 3 with pytest and pycryptodome (tests/requirements.txt), and rumur
 | `make ci` | test command: reference model tests, bench, coverage and mutants through sign-off, four-state check, flow through placement, early sign-off on the placed database, floorplan and scan checks; ends with `N passed, N failed` |
 | `make model` | Murphi fence models with their fault variants (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in build/flow (the ECO stage runs before fill); a stage reruns only when the content of what it reads changed (flow/stamp.py) |
-| `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, constraints |
+| `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty at SS, TT and FF (each in its own session), netlist, SPEF, the SDC of each mode, the reserved-track, round-loop and port-model reports, and MANIFEST.txt naming the run and commit |
 | `make signoff` | the whole rebuild from RTL to GDS and views, the `signoff` command and the own checks; about 2 hours on 8 threads, 24 GB |
 | `make checks` | own checks on the final database: reserved tracks (layout and LEF), round-loop slack, clock arrivals and slew, Vt share, scan shift, key material after KEY_CLEAR and core reset, input port hold slack, utilization and floorplan |
 | `make check-bad-inputs` | feeds each own check an input that it must reject |
@@ -120,6 +155,6 @@ Make `build/` a link to a folder outside the checkout if the disk is small.
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | ORFS configuration and Tcl and Python hooks by stage |
 | scripts/ | CI driver and the project's own checks |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configuration and locked limits (a pending list when a miss stands) |
 | doc/ | specification, interface, integration notes, plan review, fence models |
 | runs/ | run records and the layout picture |
