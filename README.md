@@ -105,8 +105,9 @@ synthesis and 51,413 placed.
     their port margins are wider than the flat sign-off figures
     (doc/integration.rst, "Port timing of the hand-off models").
   - The ECO stage only swaps cells of the same footprint.
-  - Detailed routing took 53.0 minutes on eight threads, measured with other
-    runs on the machine; no quiet-machine time was taken.
+  - Detailed routing took 53.0 minutes on eight threads in the run of
+    523966a and 61.0 in the release run (3.5 of them paused), both with
+    other runs on the machine; no quiet-machine time was taken.
 
 ## RTL freeze
 
