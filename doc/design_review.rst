@@ -149,9 +149,9 @@ First review
        crosses, in a band of about 13 um.
      - First placements, Congestion, and the layout picture of place3. At
        one lane no held state crosses a lane boundary. The make signoff runs
-       of 0d22e35, 1b5e214, 7f9aa5e (release 1.0), df84d62 and 19b2f78
-       route globally with no overflow and in detail with no violation
-       (Runs).
+       of 0d22e35, 1b5e214, 7f9aa5e (release 1.0), df84d62, 19b2f78 and
+       7910b68 route globally with no overflow and in detail with no
+       violation (Runs).
    * - R11
      - South channels of 30 um did not fit, and pins at two-track spacing need
        about 50 um of edge per 512-bit bus.

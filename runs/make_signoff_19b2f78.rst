@@ -48,8 +48,9 @@ The same results, copied into the repository's checkout, then gave
 the lock group included; runs/signoff.csv renewed) and, in a run of its
 own, ``signoff run signoff/loddon_itr.toml --release`` (runs/signoff_summary.txt),
 which judges the record group against the renewed file. No make signoff of
-the final commit, which adds the renewed record to the build inputs of
-19b2f78, has been run.
+the commit that adds the renewed record to the build inputs of 19b2f78
+(7910b68) had been run when this record was written; its run is in
+make_signoff_7910b68.rst.
 
 Figures
 -------
@@ -130,7 +131,8 @@ What was and was not run
 - Run: everything that ``make signoff`` and the ``signoff`` command run;
   the record group failed on the stale record as above. Then the record
   and release runs on the same results in the checkout.
-- Not run: a make signoff of the final commit with the renewed record.
+- Not run here: a make signoff of the commit with the renewed record
+  (7910b68); it ran afterwards, in make_signoff_7910b68.rst.
 - The ``signoff`` command's DRC deck ran on 68 of the die's 340 windows
   (its default draw); markers in rules that stock blocks also break are
   not judged by it (29,238 markers in 16 rules in this run).

@@ -48,6 +48,8 @@ ongrd   1      sign-off    +92.9   0    +7.0              0    15,274  SIGNOFF P
 dens.   1      global              0            0                      target density 0.50, read side at height
 dens.   1      detailed                                   0            7 passes, falling each, 31.4 min
 dens.   1      sign-off    +119.8  0    +7.9              0    15,289  all pass but the stale record
+final   1      detailed                                   0            same databases as dens.
+final   1      sign-off    +119.8  0    +7.9              0    15,289  SIGNOFF PASS, record included
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -76,10 +78,13 @@ dens.   1      sign-off    +119.8  0    +7.9              0    15,289  all pass 
   ``mouth_density.txt`` are excerpts of its databases (``make excerpts``,
   run on a copy in the checkout), and ``views_manifest.txt``,
   ``reserved_tracks.txt`` and ``round_loop.txt`` of its hand-off views.
+- ``final`` is the ``make signoff`` run of 7910b68, which adds the renewed
+  record to dens.'s build inputs; its stage databases have the same SHA-1
+  as dens.'s (make_signoff_7910b68.rst).
 - Records: first synthesis, first placements, first clock trees, global
   route, route1's sign-off run, the make signoff runs of 0d22e35,
-  1b5e214, 523966a and 7f9aa5e (release 1.0), df84d62 and 19b2f78. The layout
-  picture
-  ``layout.png`` (made by ``scripts/layout_png.py``) is the dens. run's
-  final database and ``placement.png`` is place4: flops coloured by unit,
+  1b5e214, 523966a and 7f9aa5e (release 1.0), df84d62, 19b2f78 and
+  7910b68. The layout picture ``layout.png`` (made by
+  ``scripts/layout_png.py``) is the dens. run's final database, which is
+  also final's, and ``placement.png`` is place4: flops coloured by unit,
   other cells grey, SRAMs dark, pins red.

@@ -12,25 +12,25 @@ instances, one per DDR5 channel.
 
 ![Final layout of the make signoff run of 19b2f78: cells coloured by unit, SRAMs dark, pins red](runs/layout.png)
 
-**Signed off on the results of 19b2f78.** The `make signoff` run of commit
-19b2f78, rebuilt from a clean checkout to GDS and the hand-off views in one
-piece, passes every group of the `signoff` command but `record`, and every
-own check and the four-state simulation. The record group failed because
-the committed record still held the release run's figures, which the new
-placement moved beyond its tolerance (setup +119.8 ps against +90.4, wire
-length 5.4% longer). On the same results, `signoff run
-signoff/loddon_itr.toml --record` passes and renewed runs/signoff.csv, and
-`signoff run signoff/loddon_itr.toml --release` passes against it
-(runs/make_signoff_19b2f78.rst, runs/signoff_summary.txt). A make signoff
-of the final commit, which adds only the renewed record and documents to
-19b2f78's build inputs, has not been run. Release 1.0 was commit 7f9aa5e
-(runs/release_1_0.rst). The RTL is frozen (see "RTL freeze"). The block
-is flat, so sign-off's timing is the flat timing.
+**Signed off on 7910b68.** The `make signoff` run of commit 7910b68,
+rebuilt from a clean checkout to GDS and the hand-off views in one piece,
+gives SIGNOFF PASS: every group of the `signoff` command (28, the record
+group included), every own check and the four-state simulation pass
+(runs/make_signoff_7910b68.rst). Its stage databases have the same SHA-1
+as those of the make signoff run of 19b2f78, whose reports the figures
+below name (runs/make_signoff_19b2f78.rst); that run failed only the
+record group, against the release run's record, which the record run on
+its results renewed. The record and release runs on 7910b68's results
+pass (runs/signoff_summary.txt). Commits after 7910b68 change only
+records and documents, none of the build inputs. Release 1.0 was commit
+7f9aa5e (runs/release_1_0.rst). The RTL is frozen (see "RTL freeze"). The
+block is flat, so sign-off's timing is the flat timing.
 
 ## Targets and results
 
 Every figure comes from the `make signoff` run of 19b2f78
-(runs/make_signoff_19b2f78.rst) unless the row names another run.
+(runs/make_signoff_19b2f78.rst) unless the row names another run; the run
+of 7910b68 printed the same figures from the same databases.
 
 | item | target | measured | run |
 |---|---|---|---|
@@ -51,7 +51,7 @@ Every figure comes from the `make signoff` run of 19b2f78
 | power | reported | 53.2 mW on the workload at TT | make signoff 19b2f78 |
 | scan | 16 chains, flushed on the final netlist | 16 chains of 563 to 564 flops, 0 mismatches | make signoff 19b2f78, `make checks` |
 | key material | none after KEY_CLEAR or a core reset | 0 of 3,712 lane, held-copy and key bits set, on the final netlist | make signoff 19b2f78, `make checks` |
-| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | every group but the stale record in the make signoff run; SIGNOFF PASS, 28 groups, in the record run on its results; release bars pass | make signoff 19b2f78, runs/signoff_summary.txt |
+| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 groups, record included, on the same databases as 19b2f78's run (which failed only the stale record) | make signoff 7910b68 (runs/make_signoff_7910b68.rst), runs/signoff_summary.txt |
 | run of df84d62 (supply stacks on the tracks) | SIGNOFF PASS | SIGNOFF PASS, 28 groups; release bars pass; setup +92.9 ps, hold +7.0 ps; router 12 passes, 23 for two | make signoff df84d62 (runs/make_signoff_df84d62.rst) |
 | release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 28 groups; release bars pass; setup +90.4 ps, hold +10.2 ps | make signoff 7f9aa5e and 523966a (runs/release_1_0.rst) |
 
@@ -97,6 +97,10 @@ cells after synthesis and 51,541 placed.
   (seven passes, 31.4 minutes). Its `make signoff` passes all but the
   record group, which held the release figures; the record and release
   runs on its results pass. Record: runs/make_signoff_19b2f78.rst.
+- Final commit: 7910b68 adds the renewed record and documents to
+  19b2f78. Its `make signoff` from a clean checkout, in one piece, gives
+  SIGNOFF PASS with the same databases. Record:
+  runs/make_signoff_7910b68.rst.
 - Signed off: function (bench, gate-level simulation, coverage, mutants),
   logic (equivalence, structure, crossings), timing in `func` and `shift` at
   SS, TT and FF, layout (placement, routing, grid, power, static drop), DRC
@@ -109,10 +113,6 @@ cells after synthesis and 51,541 placed.
   runs/reserved_tracks.txt and runs/round_loop.txt; integration notes in
   doc/integration.rst.
 - Open, with reasons:
-  - No make signoff has run on the final commit. The run of 19b2f78 has
-    the same build inputs but the release run's record, so its record
-    group failed; the record was renewed from its results and passes in
-    the `--release` run on the same results.
   - The height-6 zeroing job that catches mutant 12 runs as an extra bench,
     which does not count at a release: the release's mutant figure is 26 of
     30 (the bar is 26).
