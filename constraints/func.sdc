@@ -2,8 +2,13 @@
 create_clock -name core_clk -period 1176 [get_ports core_clk]
 
 # cfg_clk is core_clk divided by two outside the block, with rising edges
-# aligned, so both domains are timed together and crossings are real paths.
-create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [get_ports cfg_clk]
+# aligned. The divider is outside, so no path inside the block leads from
+# core_clk to the cfg_clk port, and a generated clock there would have no
+# source path (STA-1062). cfg_clk is therefore a clock of its own with the
+# divided clock's edges: period 2,352 ps, rising at 0 with core_clk's rising
+# edges. Both clocks share the time origin, so the domains are timed
+# together and crossings are real paths.
+create_clock -name cfg_clk -period 2352 -waveform {0 1176} [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -456,8 +456,11 @@ cfg_clk    port, core_clk divided by two outside, rising edges       2.352 ns   
 ========== ========================================================= ========== ================================================
 
 cfg_clk comes from the controller's clock unit, so the AXI4-Lite master
-outside and our registers see the same clock. The SDC makes it a generated
-clock of core_clk at its port. There are no asynchronous clocks. Every path
+outside and our registers see the same clock. The divider is outside the
+block, so no path inside leads from the core_clk port to the cfg_clk port;
+the SDC therefore defines cfg_clk as a clock of its own at its port with the
+divided clock's edges (period 2,352 ps, rising at 0 with core_clk), which
+keeps the two on one time origin. There are no asynchronous clocks. Every path
 between the domains is a timed single-cycle path of 1,176 ps and carries no
 exception.
 
@@ -808,7 +811,9 @@ budget                                                value             where it
 port skew between core_clk and cfg_clk                20 ps, SS and FF  top level, and in our inter-clock
                                                                         uncertainty
 mean arrival of cfg_clk sinks against core_clk sinks  within 30 ps      cfg_clk tree delayed, at SS and FF
-port registers against their clock's mean arrival     within 30 ps      every corner
+output port registers against their clock's mean     within 30 ps      every corner
+input port registers against core_clk's mean          ahead, within     every corner; about 18 ps ahead at
+                                                      58.8 ps (5%)      FF, where their hold binds
 skew within one lane's gated branch (target)          20 ps at SS       round loop, no slack to give
 skew across core_clk (target)                         50 ps at SS       paid for in hold buffers
 clock slew at register pins                           60 ps at TT       tree built at SS

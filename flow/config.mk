@@ -63,6 +63,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_FLOW)/cts_post.tcl
 export SRAM_CLOCK_LEVELS      = 3
+# The input port registers' branch leads the core_clk mean by about this
+# much at the fast corner (cts_post.tcl), and by less than the bound below
+# at the slow one.
+export INPUT_BRANCH_LEAD_PS     = 20
+export INPUT_BRANCH_SLOW_MAX_PS = 50
 export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
 

@@ -24,7 +24,11 @@ foreach entry $::sram_clock_pins {
         break
       }
     }
-    if {!$serves || ![string match "*$root_name*" [$leaf getName]]} {
+    # The input port registers' branch runs ahead of the mean. The staging
+    # SRAMs, written straight from the AXI read data registers on it, join
+    # it; the others keep to the rest of the tree.
+    set on_branch [string match "*core_clk_inputs*" [$leaf getName]]
+    if {!$serves || ![string match "*$root_name*" [$leaf getName]] || $on_branch != [string match *g_staging* $name]} {
       continue
     }
     set box [$inst getBBox]
@@ -68,6 +72,136 @@ foreach entry $::sram_clock_pins {
   puts "cts: $name on [$net getName] through [$buffer getName], [ord::dbu_to_microns $best_distance] um from its leaf"
 }
 
+# HELD COPY TREE
+# Each lane's state_q and held_q copy into each other every node, bit for
+# bit, and the two sit under two clock gates whose trees the builder makes
+# apart: their leaves cluster the bits differently (a state leaf's bits lay
+# on two to four held leaves), so the copy paths met hold only through data
+# delay. The held tree is rebuilt here as a mirror of the state tree: each
+# of its buffers, dummy loads included, gets a twin of the same cell at the
+# same place, below the held gate, and held_q[i] hangs on the twin of
+# state_q[i]'s leaf. The pairs lie about a micron apart, so each bit's two
+# clocks run through the same cells and nearly the same wires at every
+# corner. Detailed placement then sets the twins beside their originals.
+proc ::clock_gate_net {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend found [[$inst findITerm GCLK] getNet]
+    }
+  }
+  return $found
+}
+proc ::register_bit {name kind} {
+  if {[regexp [string map [list KIND $kind] {\.u_lane\.KIND\\?\[(\d+)\\?\]}] $name -> bit]} {
+    return $bit
+  }
+  return ""
+}
+set state_nets [::clock_gate_net *.u_state_gate.u_icg]
+set held_nets [::clock_gate_net *.u_held_gate.u_icg]
+if {[llength $state_nets] != 1 || [llength $held_nets] != 1} {
+  error "cts: expected one state and one held clock gate, found [llength $state_nets] and [llength $held_nets]"
+}
+set state_root [lindex $state_nets 0]
+set held_root [lindex $held_nets 0]
+
+# The held registers by bit, and the held tree's cells and nets.
+set held_by_bit [dict create]
+set held_cells {}
+set held_tree_nets {}
+set stack [list $held_root]
+while {[llength $stack]} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set bit [::register_bit [$inst getName] held_q]
+    if {$bit ne ""} {
+      dict set held_by_bit $bit $iterm
+      continue
+    }
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {*INV*} [[$inst getMaster] getName]]} {
+      error "cts: [$inst getName] ([[$inst getMaster] getName]) on the held tree is neither a held register nor a clock buffer"
+    }
+    lappend held_cells $inst
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend held_tree_nets [$other getNet]
+        lappend stack [$other getNet]
+      }
+    }
+  }
+}
+if {[dict size $held_by_bit] != 1600} {
+  error "cts: [dict size $held_by_bit] held registers found under the held gate, 1600 expected"
+}
+dict for {bit iterm} $held_by_bit {
+  $iterm disconnect
+}
+foreach inst $held_cells {
+  odb::dbInst_destroy $inst
+}
+foreach net $held_tree_nets {
+  odb::dbNet_destroy $net
+}
+foreach iterm [$held_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    error "cts: [[$iterm getInst] getName] is still on the held gate's net"
+  }
+}
+
+# The mirror, from the state gate down.
+set mirrored 0
+set twins 0
+set stack [list [list $state_root $held_root]]
+while {[llength $stack]} {
+  lassign [lindex $stack end] net twin_net
+  set stack [lrange $stack 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set bit [::register_bit [$inst getName] state_q]
+    if {$bit ne ""} {
+      if {![dict exists $held_by_bit $bit]} {
+        error "cts: no held_q\[$bit\] for [$inst getName]"
+      }
+      [dict get $held_by_bit $bit] connect $twin_net
+      dict unset held_by_bit $bit
+      incr mirrored
+      continue
+    }
+    set master [$inst getMaster]
+    if {![string match {BUF*} [$master getName]] && ![string match {*INV*} [$master getName]]} {
+      error "cts: [$inst getName] ([$master getName]) on the state tree is neither a state register nor a clock buffer"
+    }
+    set twin [odb::dbInst_create [ord::get_db_block] $master clkbuf_held_mirror_$twins]
+    incr twins
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setOrient [$inst getOrient]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm [[$iterm getMTerm] getName]] connect $twin_net
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set twin_output [odb::dbNet_create [ord::get_db_block] clknet_held_mirror_$twins]
+        $twin_output setSigType CLOCK
+        [$twin findITerm [[$other getMTerm] getName]] connect $twin_output
+        lappend stack [list [$other getNet] $twin_output]
+      }
+    }
+  }
+}
+if {[dict size $held_by_bit]} {
+  error "cts: [dict size $held_by_bit] held registers have no state twin"
+}
+puts "cts: held tree mirrored from the state tree, $twins cells, $mirrored registers"
+
 source $::env(PROJECT_FLOW)/scan_reorder.tcl
 
 # PORT BUDGETS
@@ -77,23 +211,141 @@ set ::clock_tree_built 1
 source $::env(PROJECT_FLOW)/flow.sdc
 estimate_parasitics -placement
 
+# CORE_CLK ENTRY
+# The core_clk port drives one buffer beside its pin, as cfg_clk does, so
+# that the port loads a single cell input and the long wire to the roots of
+# the trees is driven from inside the block, whatever drives the port.
+proc ::pin_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set inset [ord::microns_to_dbu 1.0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set core_bterm [$block findBTerm core_clk]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$core_bterm getNet] getName]] \
+  -buffer_name core_clk_entry -location [::pin_location $core_bterm]
+# insert_buffer appends a number to the name, so the buffer is found as the
+# port net's one load.
+set entry_loads [[$core_bterm getNet] getITerms]
+if {[llength $entry_loads] != 1 || ![string match core_clk_entry* [[[lindex $entry_loads 0] getInst] getName]]} {
+  error "cts: core_clk does not drive its entry buffer alone"
+}
+set entry [[lindex $entry_loads 0] getInst]
+estimate_parasitics -placement
+
+# INPUT PORT BRANCH
+# The tree builder hangs the branch of the input port registers
+# (cts_pre.tcl) below the clock gates' tree and delays it to the mean. It
+# is taken to the entry buffer instead, which sets it well ahead, and then
+# delayed by buffers at its root until it leads the core_clk mean by
+# INPUT_BRANCH_LEAD_PS, within 8 ps, at the fast corner, where hold binds.
+# Sign-off holds port registers within 5% of the period of the mean at every
+# corner, and the lead at the slow corner is larger: it must stay under
+# INPUT_BRANCH_SLOW_MAX_PS.
+proc ::input_branch_lead {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set names [dict create]
+  foreach inst $::input_port_registers {
+    # OpenDB escapes brackets in names, the timer does not.
+    dict set names [string map {\\ {}} [$inst getName]] 1
+  }
+  set lead {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {[dict exists $names [get_full_name [$pin instance]]]} {
+        set sum [expr {$sum + [dict get $corners $corner]}]
+        incr count
+      }
+    }
+    if {$count != [llength $::input_port_registers]} {
+      error "cts: $count of [llength $::input_port_registers] input port registers have a clock arrival at $corner"
+    }
+    lappend lead [expr {([dict get $means $corner] - $sum / $count) * 1e12}]
+  }
+  return $lead
+}
+set branch_root [$block findInst core_clk_input_root]
+set branch_input [$branch_root findITerm A]
+set old_net [$branch_input getNet]
+$branch_input disconnect
+$branch_input connect [[$entry findITerm Y] getNet]
+# Buffers that served the branch alone are left without a load: remove them.
+proc ::has_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+while {$old_net ne "NULL" && ![::has_load $old_net]} {
+  set driver ""
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    break
+  }
+  set upper [[$driver findITerm A] getNet]
+  puts "cts: [$driver getName] served the input branch alone and is removed"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  set old_net $upper
+}
+estimate_parasitics -placement
+set lead_ps $::env(INPUT_BRANCH_LEAD_PS)
+set slow_max_ps $::env(INPUT_BRANCH_SLOW_MAX_PS)
+for {set step 0} {1} {incr step} {
+  lassign [::input_branch_lead] slow fast
+  puts [format "cts: input branch ahead of the core_clk mean by %.1f ps slow, %.1f ps fast" $slow $fast]
+  if {$fast <= $lead_ps + 8} {
+    break
+  }
+  if {$step == 12} {
+    error "cts: the input branch still leads by $fast ps at the fast corner after $step delay buffers"
+  }
+  lassign [$branch_root getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins core_clk_input_root/A] \
+    -buffer_name core_clk_input_delay_$step -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  estimate_parasitics -placement
+}
+if {$fast < $lead_ps - 8 || $slow > $slow_max_ps} {
+  error [format "cts: the input branch leads by %.1f ps fast and %.1f ps slow, outside %s +/- 8 and under %s" $fast $slow $lead_ps $slow_max_ps]
+}
+
 # CLOCK BALANCE
 # The tree builder balances each clock alone. cfg_clk is delayed at its root
-# until its mean arrival is within 30 ps of core_clk's at both corners,
-# otherwise the configuration copied at START fails hold.
+# until its mean arrival at the fast corner, where hold binds, is less than
+# 7 ps ahead of core_clk's; each BUFx4 moves it by about 14 ps there. The
+# configuration copied into core_clk registers at START needs data delay
+# for each picosecond that cfg_clk runs ahead: in the trial runs of this
+# flow those copies took 809 hold buffers with cfg_clk 12.2 ps ahead at the
+# fast corner, 631 at 6.3 ps and 502 at 3.0 ps. Both corners must end
+# within 30 ps.
 for {set step 0} {$step < 24} {incr step} {
   set behind {}
   foreach corner {slow fast} {
     lappend behind [expr {[mean_clock_arrival core_clk $corner] - [mean_clock_arrival cfg_clk $corner]}]
   }
   puts "cts: core_clk minus cfg_clk mean arrival (slow, fast): $behind ps"
-  if {[tcl::mathfunc::min {*}$behind] < 15} {
+  if {[lindex $behind 1] < 7} {
     break
   }
   set root_net [[$block findBTerm cfg_clk] getNet]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$root_net getName]] \
     -buffer_name cfg_clk_delay_$step
   estimate_parasitics -placement
+}
+foreach difference $behind {
+  if {abs($difference) > 30} {
+    error "cts: cfg_clk's mean arrival is $difference ps from core_clk's"
+  }
 }
 source $::env(PROJECT_FLOW)/flow.sdc
 

@@ -17,10 +17,12 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash
 OPENROAD_TCL = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 .PHONY: checks check-tracks check-loops check-clocks check-vt check-scan check-keys check-ports check-utilization \
+        check-holds check-arrivals \
         check-bad-inputs check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan \
-        check-bad-keys check-bad-ports check-bad-utilization check-bad-views
+        check-bad-keys check-bad-ports check-bad-utilization check-bad-views check-bad-holds check-bad-arrivals
 
-checks: check-tracks check-loops check-clocks check-vt check-scan check-keys check-ports check-utilization
+checks: check-tracks check-loops check-clocks check-vt check-scan check-keys check-ports check-utilization \
+        check-holds check-arrivals
 
 check-tracks:
 	$(OPENROAD_PYTHON) scripts/reserved_tracks.py $(CHECK_ODB) --lef $(CHECK_LEF) --report $(CHECK_DIR)/reserved_tracks.rpt
@@ -54,6 +56,24 @@ check-ports:
 	  grep '^result\|^ports judged' $(CHECK_DIR)/port_hold_$${run%/*}_$${run#*/}.rpt | tr '\n' ' ' | sed "s|^|$$run: |"; echo; \
 	done; exit $$status
 
+# Hold buffers by the paths they serve, placed cells and cell area
+check-holds:
+	mkdir -p $(CHECK_DIR)
+	$(OPENROAD_PYTHON) scripts/hold_groups.py $(CHECK_ODB) --report $(CHECK_DIR)/hold_groups.rpt >/dev/null 2>&1; \
+	  status=$$?; sed -n '/^group/,/^cell area/p' $(CHECK_DIR)/hold_groups.rpt; exit $$status
+
+# Port registers' clock arrival against the mean, in func at each corner
+# with the port drivers, and at SS and FF with an ideal edge at the ports
+ARRIVAL_RUNS = SS/1 TT/1 FF/1 SS/0 FF/0
+
+check-arrivals:
+	status=0; for run in $(ARRIVAL_RUNS); do \
+	  report=$(CHECK_DIR)/port_arrival_func_$${run%/*}$$( [ $${run#*/} = 0 ] && echo _ideal ).rpt; \
+	  $(CHECK_ENV) ARRIVAL_CORNER=$${run%/*} ARRIVAL_DRIVERS=$${run#*/} ARRIVAL_REPORT=$$report \
+	    $(OPENROAD_TCL) scripts/port_arrival.tcl >/dev/null 2>&1 || status=1; \
+	  grep '^core_clk  input\|^core_clk  output\|^core_clk minus\|^result\|^FAIL' $$report | sed "s|^|$$run: |"; \
+	done; exit $$status
+
 check-keys:
 	KEYS_WORK=$(CHECK_DIR)/keys KEYS_REPORT=$(CHECK_DIR)/key_clear.rpt CHECK_THREADS=$(CHECK_THREADS) \
 	  scripts/key_clear_sim.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
@@ -64,7 +84,7 @@ check-keys:
 BAD_DIR := $(CHECK_DIR)/bad
 
 check-bad-inputs: check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan check-bad-keys \
-                  check-bad-ports check-bad-utilization check-bad-views
+                  check-bad-ports check-bad-utilization check-bad-views check-bad-holds check-bad-arrivals
 
 # An M7 wire on the reserved track nearest the die centre, and the abstract as
 # OpenROAD writes it, with nearby M7 shapes merged across reserved tracks
@@ -148,3 +168,18 @@ check-bad-views:
 	rm $(BAD_DIR)/views/stray.txt
 	! $(PYTHON) scripts/views_manifest.py $(BAD_DIR)/views --run check-bad-views
 	@echo "check-bad-views: the missing budget, the stray file and the missing view failed, as they must"
+
+# The placed database, which has no hold buffer yet
+check-bad-holds:
+	mkdir -p $(BAD_DIR)
+	! $(OPENROAD_PYTHON) scripts/hold_groups.py $(CHECK_RESULTS)/3_place.odb --report $(BAD_DIR)/hold_groups.rpt >/dev/null 2>&1
+	grep -q '^FAIL  no cell named hold' $(BAD_DIR)/hold_groups.rpt
+	@echo "check-bad-holds: the placed database failed the count, as it must"
+
+# A missing parasitics file
+check-bad-arrivals:
+	mkdir -p $(BAD_DIR)
+	! $(CHECK_ENV) CHECK_SPEF=$(BAD_DIR)/missing.spef ARRIVAL_REPORT=$(BAD_DIR)/port_arrival.rpt \
+	  $(OPENROAD_TCL) scripts/port_arrival.tcl >/dev/null 2>&1
+	grep -q '^FAIL  reading the design' $(BAD_DIR)/port_arrival.rpt
+	@echo "check-bad-arrivals: the missing parasitics failed the report, as they must"

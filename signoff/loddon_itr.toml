@@ -2,6 +2,11 @@ include = "signoff/loddon_itr.limits.toml"
 design = "design.json"
 patience = 4
 
+# cfg_clk is core_clk divided by two outside the block, with rising edges
+# aligned (the specification, "Clocks and crossings"): the two keep a fixed
+# phase, and the constraints time them together on one time origin.
+related_clocks = [["cfg_clk", "core_clk"]]
+
 # The flow variant whose results are judged: 'base' is what make builds,
 # others are trial variants (signoff run ... -D variant=NAME).
 [vars]
