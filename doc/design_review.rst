@@ -149,9 +149,9 @@ First review
        crosses, in a band of about 13 um.
      - First placements, Congestion, and the layout picture of place3. At
        one lane no held state crosses a lane boundary. The make signoff runs
-       of 0d22e35, 1b5e214, 7f9aa5e (release 1.0), df84d62, 19b2f78 and
-       7910b68 route globally with no overflow and in detail with no
-       violation (Runs).
+       of 0d22e35, 1b5e214, 7f9aa5e (release 1.0), df84d62, 19b2f78,
+       7910b68 and 7ccaa52 (release 1.0.1) route globally with no overflow
+       and in detail with no violation (Runs).
    * - R11
      - South channels of 30 um did not fit, and pins at two-track spacing need
        about 50 um of edge per 512-bit bus.
@@ -180,18 +180,23 @@ First review
        height. The make signoff run of 19b2f78 places at a target of 0.50
        and lifts the read side at its placed height: 58% and 42% in the two
        bands, and the router's count falls on every pass (seven passes,
-       31.4 minutes).
+       31.4 minutes). The make signoff run of 7ccaa52 (release 1.0.1) has
+       the same placement, and its router's count falls on every pass too
+       (seven passes, 29.5 minutes).
    * - R12
      - With the two clock trees built apart, the configuration copied at
        START failed hold by about 130 ps on some 400 bits.
      - serious
-     - The cfg_clk tree is delayed until its mean arrival is within 30 ps of
-       core_clk's at SS and FF.
+     - The cfg_clk tree is delayed until its mean arrival is less than 7 ps
+       ahead of core_clk's at FF, and within 30 ps of it at SS and FF.
      - ``scripts/clock_report.tcl`` (``make checks``) on the routed
-       database of the make signoff run of 19b2f78: cfg_clk's mean arrival
-       is 2.7 ps after core_clk's at SS and 5.0 ps before it at FF, in both
-       modes. Sign-off's hold on the crossing paths is +7.9 ps at FF (+10.2
-       ps in the release run of 7f9aa5e).
+       database of the make signoff run of 7ccaa52 (release 1.0.1):
+       cfg_clk's mean arrival is 4.7 ps after core_clk's at SS and 4.4 ps
+       before it at FF, in both modes. Sign-off's hold is met on every path
+       at every corner, at least +2.8 ps at FF (a path within core_clk);
+       the crossing paths keep +6.9 ps at FF (``make excerpts``), against
+       +7.9 ps in the make signoff run of 19b2f78 and +10.2 ps in the
+       release run of 7f9aa5e.
    * - R13
      - On a mirrored copy the reserved M7 tracks missed the top level's when
        the die width was not aligned.
@@ -200,9 +205,10 @@ First review
        0.192 um.
      - ``scripts/reserved_tracks.py`` (``make checks``) on the routed
        database and on the LEF abstract of the make signoff run of
-       19b2f78, with a die 0.192 x 1030 + 0.032 um wide: 0 of 4,748 M7
-       shapes in the layout and 0 of 4,748 in the abstract on or beside a
-       reserved track (5,493 and 5,493 in the release run of 7f9aa5e).
+       7ccaa52 (release 1.0.1), with a die 0.192 x 1030 + 0.032 um wide: 0
+       of 4,767 M7 shapes in the layout and 0 of 4,767 in the abstract on or
+       beside a reserved track (5,493 and 5,493 in the release run of
+       7f9aa5e).
 
 Second review
 -------------
@@ -244,10 +250,12 @@ Second review
      - A maximum port skew of 20 ps, added as inter-clock uncertainty. The
        top level must check it at SS and FF, as the integration notes state.
      - Sign-off timing on the routed databases of the make signoff runs,
-       with the inter-clock uncertainty, in both modes at SS, TT and FF: the
-       crossing paths keep +7.9 ps of hold at FF and every setup path
-       at least +119.8 ps at SS (make signoff of 19b2f78; +10.2 and +90.4
-       ps in the release run of 7f9aa5e).
+       with the inter-clock uncertainty, in both modes at SS, TT and FF:
+       every hold path keeps at least +2.8 ps at FF, the crossing paths
+       +6.9 ps, and every setup path at least +113.3 ps at SS (make signoff
+       of 7ccaa52, release 1.0.1); the crossing paths kept +7.9 ps of hold
+       in the make signoff run of 19b2f78 and +10.2 ps in the release run
+       of 7f9aa5e.
    * - S3
      - After a core reset the fence took the region from registers that
        software may have rewritten since START, and protected the wrong

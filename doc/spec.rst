@@ -811,7 +811,7 @@ budget                                                value             where it
 port skew between core_clk and cfg_clk                20 ps, SS and FF  top level, and in our inter-clock
                                                                         uncertainty
 mean arrival of cfg_clk sinks against core_clk sinks  within 30 ps      cfg_clk tree delayed, at SS and FF
-output port registers against their clock's mean     within 30 ps      every corner
+output port registers against their clock's mean      within 30 ps      every corner
 input port registers against core_clk's mean          ahead, within     every corner; about 18 ps ahead at
                                                       58.8 ps (5%)      FF, where their hold binds
 skew within one lane's gated branch (target)          20 ps at SS       round loop, no slack to give
@@ -834,8 +834,43 @@ was 290 ps at SS in cts3, far above its target of 50 ps: the SRAM clock
 pins, hung three levels up the register tree, loaded its trunk nets and
 slowed a south-east branch by about 70 ps. Each SRAM now hangs on the tree
 through a buffer of its own; in the make signoff run of 19b2f78 the
-registers' skew is 49.2 ps, the port registers lie within 25.4 ps of the
-mean arrival, and cfg_clk's mean is within 2.7 ps of core_clk's at SS and
-5.0 ps at FF (47.2, 29.7, 0.2 and 5.0 ps in the release run of 7f9aa5e). The scan chains follow the clock tree's leaves, so most shift
-paths need no hold buffer; the remaining hold work falls on the port paths,
-between the lane's two gated trees, into the SRAMs and on the crossings.
+registers' skew was 49.2 ps, the port registers lay within 25.4 ps of the
+mean arrival, and cfg_clk's mean was within 2.7 ps of core_clk's at SS and
+5.0 ps at FF (47.2, 29.7, 0.2 and 5.0 ps in the release run of 7f9aa5e).
+The scan chains follow the clock tree's leaves, so most shift paths need no
+hold buffer; the remaining hold work fell on the port paths, between the
+lane's two gated trees, into the SRAMs and on the crossings: 4,894 hold
+buffers in that run's final database, 2,047 of them behind input ports.
+
+Release 1.0.1 moves that hold work to the clock where the tree is its
+cause:
+
+- core_clk enters through one BUFx12 beside its pin, as cfg_clk enters
+  through its delay buffers, so each clock port loads a single cell input
+  and the trees' balance no longer depends on the top level's driver.
+- Input budgets count from the mean arrival, and hold is checked from the
+  reference's early arrival to the capturing register's late one, so an
+  input register clocked at the mean needs data delay behind its port. The
+  ungated core_clk registers that capture an input port (and drive no
+  output) hang on a branch of their own, taken from the entry buffer and
+  delayed until it leads the mean by about 18 ps at FF (30 ps at SS, within
+  the 58.8 ps that port registers may lie from the mean). The key gate,
+  whose register copies the key register, and the two staging SRAMs,
+  written from the AXI read data registers, join the branch, so that the
+  copies behind the ports keep their clocks together. Output port
+  registers stay on the main tree, at the mean.
+- The lane's held copy and its state copy into each other bit for bit
+  under two clock gates. The held tree is rebuilt as a mirror of the state
+  tree, each buffer a twin beside its original, so that each bit pair runs
+  through the same cells and nearly the same wires at every corner. What
+  those copies still need comes from the on-chip variation derates on the
+  two gates' own trees below their common net.
+- cfg_clk is delayed until it is less than 7 ps ahead of core_clk at FF,
+  since the configuration copied at START needs data delay for each
+  picosecond that it runs ahead.
+
+The hold buffers then fell to 4,014 (1,225 behind input ports), at the cost
+of more skew across core_clk (86.7 ps at SS, as the branch leads), 46.8 ps
+more mean insertion at SS (27.8 ps at FF), 6.5 ps of setup at SS and a
+hold margin at FF of +2.8 ps, on the key register's path into the lane
+(make signoff of 7ccaa52, release 1.0.1).

@@ -50,6 +50,17 @@ dens.   1      detailed                                   0            7 passes,
 dens.   1      sign-off    +119.8  0    +7.9              0    15,289  all pass but the stale record
 final   1      detailed                                   0            same databases as dens.
 final   1      sign-off    +119.8  0    +7.9              0    15,289  SIGNOFF PASS, record included
+entry   1      tree                                                    entry buffer alone: 4,670 hold buffers
+mirror  1      tree                                                    and held tree mirrored: 4,610
+brA     1      tree                                                    branch from the ports' centroid: 4,701
+brB     1      tree                                                    branch among the gates: 4,717
+brC     1      tree                                                    key gate, staging SRAMs: 3,925
+brD     1      tree                                                    staging SRAMs 2 levels up: 4,113
+brC     1      global              0            0                      89 more hold buffers (407 in dens.)
+brC     1      detailed                                   0            7 passes, 26.0 min
+brC     1      sign-off    +113.3  0    +2.8              0    15,212  crossings: clocks not yet related
+rel101  1      detailed                                   0            same databases as brC; 29.5 min
+rel101  1      sign-off    +113.3  0    +2.8              0    15,212  release 1.0.1: SIGNOFF PASS
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -74,17 +85,40 @@ final   1      sign-off    +119.8  0    +7.9              0    15,289  SIGNOFF P
   density 0.50, the read side moved at its placed height and the scan
   trace through every buffer branch (make_signoff_19b2f78.rst). Its record
   group failed against the record of the release run; the record run on
-  its results renewed it. ``timing_paths.txt``, ``congestion.png`` and
-  ``mouth_density.txt`` are excerpts of its databases (``make excerpts``,
-  run on a copy in the checkout), and ``views_manifest.txt``,
-  ``reserved_tracks.txt`` and ``round_loop.txt`` of its hand-off views.
+  its results renewed it. Until release 1.0.1 the excerpts in runs/ were
+  of its databases and hand-off views.
 - ``final`` is the ``make signoff`` run of 7910b68, which adds the renewed
   record to dens.'s build inputs; its stage databases have the same SHA-1
   as dens.'s (make_signoff_7910b68.rst).
+- ``entry`` to ``brD`` are trials of the clock tree for release 1.0.1,
+  each from the placed database of the make signoff run of de270d2 (the
+  same as dens.'s), judged by the hold buffers that the tree stage's
+  repair inserted (4,487 in dens.) and their groups
+  (``scripts/hold_groups.py``): ``entry`` adds only the core_clk entry
+  buffer and the cfg_clk clock of its own, ``mirror`` also mirrors the
+  held tree, and the ``br`` runs add the input port branch: from the
+  registers' centroid (the gates' small tree stretched over the die and
+  the gated trees came 45 ps late), among the gates (input port buffers
+  fell from 1,993 to 1,083, but the copies behind them into the staging
+  SRAMs and the key register rose to 1,082 and 462), with the key gate and
+  the staging SRAMs on the branch (adopted), and with those SRAMs hung two
+  levels up instead of at the branch's top (798 buffers into the SRAMs
+  against 603). ``brC`` then ran on to sign-off as ``make signoff`` in its
+  workspace, with the configuration of the time, which did not yet declare
+  the two clocks related: with cfg_clk no longer a generated clock the
+  crossing search took 1,921 paths between them as asynchronous, and
+  passed once ``related_clocks`` named them (``--only crossings`` on the
+  same results). All other groups passed.
+- ``rel101`` is the ``make signoff`` run of 7ccaa52, release 1.0.1
+  (release_1_0_1.rst); its stage databases from the tree on have the same
+  SHA-1 as brC's. ``timing_paths.txt``, ``congestion.png`` and
+  ``mouth_density.txt`` are excerpts of its databases (``make excerpts``
+  on its results in the checkout), and ``views_manifest.txt``,
+  ``reserved_tracks.txt`` and ``round_loop.txt`` of its hand-off views.
 - Records: first synthesis, first placements, first clock trees, global
   route, route1's sign-off run, the make signoff runs of 0d22e35,
-  1b5e214, 523966a and 7f9aa5e (release 1.0), df84d62, 19b2f78 and
-  7910b68. The layout picture ``layout.png`` (made by
-  ``scripts/layout_png.py``) is the dens. run's final database, which is
-  also final's, and ``placement.png`` is place4: flops coloured by unit,
-  other cells grey, SRAMs dark, pins red.
+  1b5e214, 523966a and 7f9aa5e (release 1.0), df84d62, 19b2f78, 7910b68
+  and 7ccaa52 (release 1.0.1). The layout picture ``layout.png`` (made by
+  ``scripts/layout_png.py``) is the rel101 run's final database, and
+  ``placement.png`` is place4: flops coloured by unit, other cells grey,
+  SRAMs dark, pins red.

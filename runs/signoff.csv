@@ -2,17 +2,17 @@ name,figure,value
 loddon_itr,bench_lanes,1
 loddon_itr,bench_window_cycles,12908
 loddon_itr,bench_window_nodes,512
-loddon_itr,cell_area_um2,7659.75
+loddon_itr,cell_area_um2,7583.45
 loddon_itr,core_area_um2,31368.4
 loddon_itr,die_area_um2,32576.3
 loddon_itr,excepted_endpoints,8
 loddon_itr,exceptions,7
-loddon_itr,hold_slack_ns,0.007863
+loddon_itr,hold_slack_ns,0.002821
 loddon_itr,lane_cycles_per_node,25.2109
 loddon_itr,max_delays_ns,1.176
 loddon_itr,period_ns,1.176
-loddon_itr,power_mw,53.1565
-loddon_itr,setup_slack_ns,0.119754
+loddon_itr,power_mw,53.0983
+loddon_itr,setup_slack_ns,0.113298
 loddon_itr,synth_cells,45652
 loddon_itr,timed_endpoints,39724
-loddon_itr,wire_length_um,511427
+loddon_itr,wire_length_um,512705

@@ -10,50 +10,56 @@ SRAM macros, a 512-bit AXI4 master, a fence port for the inline engine, a
 key sideload port and AXI4-Lite registers. The controller carries four
 instances, one per DDR5 channel.
 
-![Final layout of the make signoff run of 19b2f78: cells coloured by unit, SRAMs dark, pins red](runs/layout.png)
+![Final layout of the make signoff run of 7ccaa52 (release 1.0.1): cells coloured by unit, SRAMs dark, pins red](runs/layout.png)
 
-**Signed off on 7910b68.** The `make signoff` run of commit 7910b68,
-rebuilt from a clean checkout to GDS and the hand-off views in one piece,
-gives SIGNOFF PASS: every group of the `signoff` command (28, the record
-group included), every own check and the four-state simulation pass
-(runs/make_signoff_7910b68.rst). Its stage databases have the same SHA-1
-as those of the make signoff run of 19b2f78, whose reports the figures
-below name (runs/make_signoff_19b2f78.rst); that run failed only the
-record group, against the release run's record, which the record run on
-its results renewed. The record and release runs on 7910b68's results
-pass (runs/signoff_summary.txt). Commits after 7910b68 change only
-records and documents, none of the build inputs. Release 1.0 was commit
-7f9aa5e (runs/release_1_0.rst). The RTL is frozen (see "RTL freeze"). The
-block is flat, so sign-off's timing is the flat timing.
+**Release 1.0.1 is commit 7ccaa52**, signed off by its `make signoff` run
+from a clean checkout, rebuilt to GDS and the hand-off views in one piece:
+SIGNOFF PASS, every group of the `signoff` command, every own check and
+the four-state simulation pass; the record and release runs on its results
+pass, with nothing open (runs/release_1_0_1.rst, runs/signoff_summary.txt).
+Commits after 7ccaa52 change only records and documents. The RTL is frozen
+(see "RTL freeze"). The block is flat, so sign-off's timing is the flat
+timing.
+
+## Releases
+
+| release | commit | what changed in the layout | make signoff run | setup, SS | hold, FF | placed cells | hold buffers | power |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | 7f9aa5e | first release | 7f9aa5e (runs/release_1_0.rst) | +90.4 ps | +10.2 ps | 51,413 | 4,913 | 52.8 mW |
+| 1.0.1 | 7ccaa52 | supply stacks on the M3 and M4 tracks (df84d62); placement density 0.50, read side at its placed height (19b2f78); core_clk entry buffer, input port registers on a clock branch ahead of the mean, held tree mirrored from the state tree, cfg_clk balanced at FF (7ccaa52) | 7ccaa52 (runs/release_1_0_1.rst) | +113.3 ps | +2.8 ps | 50,692 | 4,014 | 53.1 mW |
+
+Hold buffers are every cell of the flow's hold repair in the final
+database, from the tree stage and from global route
+(`scripts/hold_groups.py`). Power is on the sign-off workload at TT.
+Between the releases, 7910b68 (layout of 19b2f78) was signed off but not
+released: setup +119.8 ps, hold +7.9 ps, 51,541 placed cells, 4,894 hold
+buffers, 53.2 mW (runs/make_signoff_7910b68.rst).
 
 ## Targets and results
 
-Every figure comes from the `make signoff` run of 19b2f78
-(runs/make_signoff_19b2f78.rst) unless the row names another run; the run
-of 7910b68 printed the same figures from the same databases.
+Every figure comes from the `make signoff` run of 7ccaa52, release 1.0.1
+(runs/release_1_0_1.rst), and its own checks (`make checks`).
 
-| item | target | measured | run |
-|---|---|---|---|
-| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +119.8 ps at SS (key_share0[215], an input port path), +257.8 at TT, +328.5 at FF | make signoff 19b2f78 |
-| hold | 8 ps uncertainty, no violation, every corner and mode | +7.9 ps at FF (a core_clk to cfg_clk path with 28 ps of uncertainty), +27.0 at SS | make signoff 19b2f78 |
-| input port hold | at least 10 ps at SS and FF in both modes, left to the top level | at least 23.1 ps (scan_in, FF), 26.7 ps on the functional inputs (fence_req_addr) | make signoff 19b2f78, `make checks` |
-| round loop, state to state | one round per clock, no exception | +475.6 ps at SS, no exception | make signoff 19b2f78, `make views` |
-| cfg_clk | core_clk / 2, mean arrival within 30 ps of core_clk's | +2.7 ps at SS, -5.0 ps at FF | make signoff 19b2f78, `make checks` |
-| port registers | within 5% of the period (58.8 ps) of the mean arrival | at most 25.4 ps; clock skew 49.2 ps | make signoff 19b2f78 |
-| throughput | at most 26 lane cycles per node | 25.2 (12,908 cycles for 512 nodes, 1 lane): 33.7 M nodes/s at 0.85 GHz | make signoff 19b2f78, bench workload run |
-| cells | about 50,000 placed; at most 100,000 | 51,541 placed after the trees and repair, 4,487 of them hold buffers; 45,652 synthesized | make signoff 19b2f78 |
-| outline | 1.2:1, 45% utilization, width 0.192 n + 0.032 um | 197.792 x 164.700 um (n = 1030), 44.1% at synthesis, 49.1% final | make signoff 19b2f78 |
-| reserved M7 tracks | empty, in the layout and the LEF abstract | 4,748 M7 shapes in the layout and 4,748 in the abstract, 0 on or beside a reserved track | make signoff 19b2f78, `make views` |
-| routing | M1 to M7, no overflow, no violation | 0 overflow; router violations 17,118, 2,257, 1,499, 111, 38, 8, 0, falling on every pass, in 31.4 minutes; 0 DRC; nothing above M7 | make signoff 19b2f78 |
-| slew | 320 ps | met in every corner and mode | make signoff 19b2f78 |
-| SLVT share | at most 35% of cells; flops and clock network LVT | 0% (all cells LVT) | make signoff 19b2f78, `make checks` |
-| static IR drop | 2% per rail | 0.99% VDD, 1.09% VSS | make signoff 19b2f78 |
-| power | reported | 53.2 mW on the workload at TT | make signoff 19b2f78 |
-| scan | 16 chains, flushed on the final netlist | 16 chains of 563 to 564 flops, 0 mismatches | make signoff 19b2f78, `make checks` |
-| key material | none after KEY_CLEAR or a core reset | 0 of 3,712 lane, held-copy and key bits set, on the final netlist | make signoff 19b2f78, `make checks` |
-| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 groups, record included, on the same databases as 19b2f78's run (which failed only the stale record) | make signoff 7910b68 (runs/make_signoff_7910b68.rst), runs/signoff_summary.txt |
-| run of df84d62 (supply stacks on the tracks) | SIGNOFF PASS | SIGNOFF PASS, 28 groups; release bars pass; setup +92.9 ps, hold +7.0 ps; router 12 passes, 23 for two | make signoff df84d62 (runs/make_signoff_df84d62.rst) |
-| release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 28 groups; release bars pass; setup +90.4 ps, hold +10.2 ps | make signoff 7f9aa5e and 523966a (runs/release_1_0.rst) |
+| item | target | measured |
+|---|---|---|
+| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +113.3 ps at SS (m_axi_wready into m_axi_wlast, an input port path), +247.4 at TT, +320.6 at FF |
+| hold | 8 ps uncertainty, no violation, every corner and mode | +2.8 ps at FF (key_q into the lane's state), +31.6 at SS |
+| input port hold | at least 10 ps at SS and FF in both modes, left to the top level | at least 22.8 ps (scan_in[15], FF, shift), 23.3 ps on the functional inputs (m_axi_rdata[276], FF, shift); 28.5 and 30.8 ps in func at FF |
+| round loop, state to state | one round per clock, no exception | +433.6 ps at SS, no exception |
+| cfg_clk | core_clk / 2, mean arrival within 30 ps of core_clk's | +4.7 ps at SS, -4.4 ps at FF (`make checks`) |
+| port registers | within 5% of the period (58.8 ps) of the mean arrival | at most 42.3 ps (input port registers, ahead of the mean by 30.3 ps on average at SS and 17.4 at FF); output port registers at the mean; clock skew 86.7 ps |
+| throughput | at most 26 lane cycles per node | 25.2 (12,908 cycles for 512 nodes, 1 lane): 33.7 M nodes/s at 0.85 GHz |
+| cells | about 50,000 placed; at most 100,000 | 50,692 placed after the trees and repair, 4,014 of them hold buffers; 45,652 synthesized |
+| outline | 1.2:1, 45% utilization, width 0.192 n + 0.032 um | 197.792 x 164.700 um (n = 1030), 44.1% at synthesis, 48.8% final |
+| reserved M7 tracks | empty, in the layout and the LEF abstract | 4,767 M7 shapes in the layout and 4,767 in the abstract, 0 on or beside a reserved track |
+| routing | M1 to M7, no overflow, no violation | 0 overflow; router violations 16,726, 2,212, 1,662, 169, 50, 9, 0, falling on every pass, in 29.5 minutes (31.5 for the stage); 0 DRC; nothing above M7 |
+| slew | 320 ps | met in every corner and mode |
+| SLVT share | at most 35% of cells; flops and clock network LVT | 1 of 50,692 cells SLVT (a slew repair buffer), 0.00%; flops and clock network LVT |
+| static IR drop | 2% per rail | 0.97% VDD, 1.09% VSS |
+| power | reported | 53.1 mW on the workload at TT |
+| scan | 16 chains, flushed on the final netlist | 16 chains of 563 to 564 flops, 0 mismatches |
+| key material | none after KEY_CLEAR or a core reset | 0 of 3,712 lane, held-copy and key bits set, on the final netlist |
+| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS in the make signoff run (28 groups, record included); record run 28 groups and release run 29 groups on its results, nothing open |
 
 Every figure that crosses an SRAM is an estimate: the SRAM models have
 typical timing only (the constraints derate them by 10% each way).
@@ -77,42 +83,35 @@ the planned 50,000 once the clock tree and hold buffers are in:
 | 3 | 80,658 | not placed | first synthesis |
 
 Two lanes would halve the cycles per node but add about 24,000 cells
-(the specification, "Units"). The make signoff run of 19b2f78 has 45,652
-cells after synthesis and 51,541 placed.
+(the specification, "Units"). The make signoff run of 7ccaa52 has 45,652
+cells after synthesis and 50,692 placed.
 
-## Release 1.0 and the current layout
+## Sign-off scope, hand-off and open items
 
-- Release commit: 7f9aa5e. Its `make signoff` from a clean checkout, in one
-  piece (eight threads), gives SIGNOFF PASS; the record run
-  (`signoff run ... --record`) and the release run (`--release`) on its
-  results pass, with nothing open. Record: runs/release_1_0.rst.
-- df84d62 puts the power grid's M2-M5 stacks on the M3 and M4 routing
-  tracks (their pads had stood 3 to 15 nm off them, too close to the
-  neighbouring tracks). Its `make signoff` from a clean checkout, in one
-  piece, gives SIGNOFF PASS, and the record and release runs on its
-  results pass. Record: runs/make_signoff_df84d62.rst.
-- Current layout: 19b2f78 lowers the placement target density to 0.50,
-  moves the loader's read side at its placed height, and traces scan links
-  through every buffer branch. The router's count then falls on every pass
-  (seven passes, 31.4 minutes). Its `make signoff` passes all but the
-  record group, which held the release figures; the record and release
-  runs on its results pass. Record: runs/make_signoff_19b2f78.rst.
-- Final commit: 7910b68 adds the renewed record and documents to
-  19b2f78. Its `make signoff` from a clean checkout, in one piece, gives
-  SIGNOFF PASS with the same databases. Record:
-  runs/make_signoff_7910b68.rst.
 - Signed off: function (bench, gate-level simulation, coverage, mutants),
   logic (equivalence, structure, crossings), timing in `func` and `shift` at
   SS, TT and FF, layout (placement, routing, grid, power, static drop), DRC
   and LVS as the `signoff` command runs them, and the goals of the locked
-  limits.
+  limits. The DRC deck ran on the die's windows of its default draw and of
+  four more seeds (runs/release_1_0_1.rst, "DRC beyond one draw").
 - Hand-off set (`make views`, build/views): GDS, LEF abstract, netlist,
   SPEF, timing models at SS, TT and FF, the SDC of each mode with the port
   budgets, the reserved-track, round-loop and port-model reports, and a
-  manifest. Excerpts of the 19b2f78 run's set in runs/views_manifest.txt,
+  manifest. Excerpts of the release run's set in runs/views_manifest.txt,
   runs/reserved_tracks.txt and runs/round_loop.txt; integration notes in
   doc/integration.rst.
 - Open, with reasons:
+  - Hold at FF is +2.8 ps, on a path from the key register into the lane's
+    state: the key gate rides on the input port branch, which leads the
+    mean, so the key register launches early. Hold is met at every corner,
+    with little to spare there.
+  - The hold buffers that remain serve the input ports (1,225, since each
+    input path keeps the flow's 20 ps allowance and 15 ps margin), the
+    staging SRAMs and the key register behind the port registers (607 and
+    496 with the other paths), the cfg_clk to core_clk copies (520, from
+    the 28 ps of crossing uncertainty rather than from the trees), the scan
+    links (751) and the two lane copies (415, from the derates on the two
+    clock gates' own trees).
   - The height-6 zeroing job that catches mutant 12 runs as an extra bench,
     which does not count at a release: the release's mutant figure is 26 of
     30 (the bar is 26).
@@ -124,15 +123,14 @@ cells after synthesis and 51,541 placed.
     their port margins are wider than the flat sign-off figures
     (doc/integration.rst, "Port timing of the hand-off models").
   - The ECO stage only swaps cells of the same footprint.
-  - Hold at FF is +7.9 ps in the run of 19b2f78, on a core_clk to cfg_clk
-    path that already carries 28 ps of uncertainty; the release run had
-    +10.2 ps on the same kind of path.
-  - The bands above the left channel and the middle gap still hold 57.5%
-    and 42.1% cell area after global placement against 29.0% for the core
-    (runs/mouth_density.txt); the router no longer stalls there.
-  - Detailed routing took 31.4 minutes in the router (34.6 for the stage)
-    on eight threads in the run of 19b2f78, with two CI runs beside its
-    first passes; 49.0 minutes in the run of df84d62.
+  - flow/cts_pre.tcl keeps a switch from a trial, off (`keep_sram_feeders`,
+    which would keep input port registers that drive an SRAM through
+    buffers off the branch); the trial found none, since those registers
+    drive their SRAMs through inverters, and the switch does not change
+    the build.
+  - The bands above the left channel and the middle gap still hold
+    57.5% and 42.1% cell area after global placement against 29.0% for the
+    core (runs/mouth_density.txt); the router does not stall there.
 
 ## RTL freeze
 
@@ -161,7 +159,7 @@ Python 3 with pytest and pycryptodome (tests/requirements.txt), and rumur
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in build/flow (the ECO stage runs before fill); a stage reruns only when the content of what it reads changed (flow/stamp.py) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty at SS, TT and FF (each in its own session), netlist, SPEF, the SDC of each mode, the reserved-track, round-loop and port-model reports, and MANIFEST.txt naming the run and commit |
 | `make signoff` | the whole rebuild from RTL to GDS and views, the `signoff` command and the own checks; about 2 hours on 8 threads, 24 GB |
-| `make checks` | own checks on the final database: reserved tracks (layout and LEF), round-loop slack, clock arrivals and slew, Vt share, scan shift, key material after KEY_CLEAR and core reset, input port hold slack, utilization and floorplan |
+| `make checks` | own checks on the final database: reserved tracks (layout and LEF), round-loop slack, clock arrivals and slew, Vt share, scan shift, key material after KEY_CLEAR and core reset, input port hold slack, hold buffers by the paths they serve, port registers' clock arrival against the mean (with and without port drivers), utilization and floorplan |
 | `make check-bad-inputs` | feeds each own check an input that it must reject |
 | `make bench` | `signoff run signoff/loddon_itr.toml --only lock,design,bench` |
 | `tb/run_reset_starts.sh` | the resets and crossing runs from three random starts and from all ones, and the failing inputs of the bench's newer checks |
