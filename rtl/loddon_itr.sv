@@ -1,6 +1,6 @@
 // Loddon-ITR integrity-tree rebuild engine.
 module loddon_itr #(
-  parameter int LANES = 1
+  parameter int LANES = `ifdef ITR_LANES `ITR_LANES `else 1 `endif
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
