@@ -3,10 +3,15 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/loddon_itr.toml
+# VARIANT=2lane builds and judges the two-lane derivative instead of the base.
+VARIANT ?= base
+VARIANT_SUFFIX := $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+CONFIG := signoff/loddon_itr$(VARIANT_SUFFIX).toml
+DESIGN := $(if $(VARIANT_SUFFIX),designs/loddon_itr$(VARIANT_SUFFIX).json,design.json)
+LANES := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1])).get("defines", {}).get("ITR_LANES", 1))' $(DESIGN))
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test model model-test bench early check-floorplan signoff views xcheck clean excerpts excerpts-bad
+.PHONY: all ci test model model-test bench early check-floorplan signoff signoff-2lane views xcheck clean excerpts excerpts-bad
 
 all: place
 
@@ -43,7 +48,7 @@ xcheck:
 # sign-off command and the project's own checks. Every one runs, and the
 # target fails if any failed. The sign-off command has a line of its own,
 # without $(MAKE), so that make -n prints it instead of running it.
-SIGNOFF_FAILED := build/signoff.failed
+SIGNOFF_FAILED := build/signoff$(VARIANT_SUFFIX).failed
 
 signoff: views
 	rm -f $(SIGNOFF_FAILED)
@@ -51,10 +56,13 @@ signoff: views
 	$(MAKE) --no-print-directory -k checks xcheck || echo "make -k checks xcheck" >>$(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
+signoff-2lane:
+	$(MAKE) --no-print-directory signoff VARIANT=2lane
+
 # RUN EXCERPTS
 # The worst setup path at SS and hold path at FF of each path group in both
 # modes, and the global-route congestion map, from the final database.
-EXCERPT_DIR := build/excerpts
+EXCERPT_DIR := build/excerpts$(VARIANT_SUFFIX)
 EXCERPT_ENV = FLOW_RESULTS=$(FLOW_RESULTS) EXCERPT_DIR=$(EXCERPT_DIR) CHECK_THREADS=4
 CONGESTION_PNG = openroad -python -exit -no_splash scripts/congestion_png.py
 MOUTH_DENSITY = openroad -exit -no_init -no_splash scripts/mouth_density.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components'; test $${PIPESTATUS[0]} -eq 0

@@ -87,3 +87,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/global_route_pre.tcl
 # (flow/eco.tcl), so the routed wires stand.
 export PRE_FILLCELL_TCL = $(PROJECT_FLOW)/eco.tcl
 
+
+# TWO-LANE DERIVATIVE
+# The same RTL with LANES = 2 (the design description's define), on an
+# outline of its own.
+ifeq ($(FLOW_VARIANT),2lane)
+export VERILOG_DEFINES = -D ITR_LANES=2
+
+# From 'floorplan.py size' on the LANES = 2 netlist: 8,726 um2 of cells and
+# 7,629 um2 of macros fill 45% of a core 210.4 um wide at 1.2:1, which is
+# wider than the south band (195.5 um). n = 1107.
+export DIE_AREA  = 0 0 212.576 177.120
+export CORE_AREA = 1.080 2.160 211.464 174.960
+endif

@@ -1,8 +1,8 @@
 # PHYSICAL FLOW
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/loddon_itr/base
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/loddon_itr/base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/loddon_itr/$(VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/loddon_itr/$(VARIANT)
 
 # DFFHQx4 has no scan twin, SLVT flops and latches are kept out so that
 # sequential cells stay LVT, and the platform's own list is repeated.
@@ -16,7 +16,7 @@ FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 # The platform sets MAKE_TRACKS and DONT_USE_CELLS unconditionally, so only
 # the command line overrides them.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 \
        MAKE_TRACKS=$(CURDIR)/flow/tracks.tcl
 
 .PHONY: synth floorplan place cts route final check-floorplan flow-clean flow-stamp
@@ -62,7 +62,7 @@ flow-stamp:
 
 check-floorplan:
 	openroad -python -exit -no_splash scripts/check_floorplan.py \
-	  $(FLOW_RESULTS)/3_place.odb flow/config.mk
+	  $(FLOW_RESULTS)/3_place.odb flow/config.mk --variant $(VARIANT)
 
 # Restart from a stage: make flow-clean STAGE=place removes it and all after it.
 flow-clean:
@@ -74,7 +74,7 @@ flow-clean:
 # for each corner, each written in a session of its own; and the LEF
 # abstract, whose M7 obstructions are the routed shapes themselves so that
 # the reserved tracks stay open (flow/abstract_m7.py).
-VIEW_DIR := build/views
+VIEW_DIR := build/views$(VARIANT_SUFFIX)
 VIEW_CORNER_LIBS = $(shell $(ORFS) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p') \
                    $(shell $(ORFS) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')
 VIEW_RUN = VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
