@@ -1,3 +1,4 @@
+import argparse
 import fnmatch
 import os
 import re
@@ -51,13 +52,40 @@ def um(value):
     return value / 1000.0
 
 
-def settings(path):
+def shown(path):
+    """A path inside the checkout, from its root."""
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    full = os.path.abspath(path)
+    return os.path.relpath(full, root) if full.startswith(root + os.sep) else path
+
+
+# SETTINGS
+# The exports of the configuration as text. Lines between
+# ifeq ($(FLOW_VARIANT),NAME) and endif count only for that variant, and a
+# later export overrides an earlier one, as in make. Any other conditional
+# can't be judged here and fails the check.
+def settings(path, variant):
     values = {}
+    applies = []
     with open(path) as config:
-        for line in config:
+        for number, line in enumerate(config, 1):
+            where = f"{shown(path)}:{number}"
+            condition = re.match(r"\s*ifeq\s*\(\s*\$\(FLOW_VARIANT\)\s*,\s*([\w.-]+)\s*\)\s*(#.*)?$", line)
+            if condition:
+                applies.append(condition.group(1) == variant)
+                continue
+            if re.match(r"\s*endif\s*(#.*)?$", line):
+                if not applies:
+                    sys.exit(f"FAIL  {where}: endif without ifeq")
+                applies.pop()
+                continue
+            if re.match(r"\s*(ifeq|ifneq|ifdef|ifndef|else)\b", line):
+                sys.exit(f"FAIL  {where}: unparsed conditional: {line.strip()}")
             found = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if found:
+            if found and all(applies):
                 values[found.group(1)] = found.group(2)
+    if applies:
+        sys.exit(f"FAIL  {shown(path)}: ifeq without endif")
     return values
 
 
@@ -365,13 +393,17 @@ def layers(block, config, tech):
 
 
 def main():
-    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "--final"):
-        sys.exit("usage: openroad -python -exit scripts/check_floorplan.py PLACED.odb flow/config.mk [--final]")
-    placed, config_path = sys.argv[1], sys.argv[2]
-    final = len(sys.argv) == 4
+    parser = argparse.ArgumentParser(description="floorplan, pin, scan and layer targets of a placed database")
+    parser.add_argument("placed")
+    parser.add_argument("config")
+    parser.add_argument("--variant", default="base", help="the flow variant whose settings apply")
+    parser.add_argument("--final", action="store_true", help="the final database, whose chains are not traced")
+    args = parser.parse_args()
+    placed, config_path, final = args.placed, args.config, args.final
     if not os.path.exists(placed) or not os.path.exists(config_path):
-        print(f"FAIL  missing input {placed if not os.path.exists(placed) else config_path}")
+        print(f"FAIL  missing input {shown(placed if not os.path.exists(placed) else config_path)}")
         sys.exit(1)
+    config = settings(config_path, args.variant)
     db = odb.dbDatabase.create()
     odb.read_db(db, placed)
     block = db.getChip().getBlock()
@@ -381,7 +413,6 @@ def main():
         synth_db = odb.dbDatabase.create()
         odb.read_db(synth_db, synth_path)
         synth_block = synth_db.getChip().getBlock()
-    config = settings(config_path)
     outline(block, config, synth_block)
     keep_outs(block)
     pins(block)

@@ -1,18 +1,19 @@
 # PROJECT CHECKS
-CHECK_DIR := build/checks
-CHECK_RESULTS ?= build/flow/results/asap7/loddon_itr/base
+CHECK_DIR := build/checks$(VARIANT_SUFFIX)
+CHECK_RESULTS ?= build/flow/results/asap7/loddon_itr/$(VARIANT)
 CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
 # CHECK_SPEF=estimate lets a trial on a placed database estimate its parasitics,
 # and CHECK_IDEAL_CLOCKS=1 times it with ideal clocks before the clock tree.
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_IDEAL_CLOCKS ?= 0
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
-CHECK_LOGS ?= build/flow/logs/asap7/loddon_itr/base
+CHECK_LOGS ?= build/flow/logs/asap7/loddon_itr/$(VARIANT)
 CHECK_CHAINS ?= $(CHECK_LOGS)/3_3_place_gp.log
 CHECK_THREADS ?= 4
-CHECK_LEF ?= build/views/loddon_itr.lef
+CHECK_LEF ?= $(VIEW_DIR)/loddon_itr.lef
 
-CHECK_ENV = FLOW_RESULTS=$(CHECK_RESULTS) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) CHECK_THREADS=$(CHECK_THREADS)
+CHECK_ENV = FLOW_RESULTS=$(CHECK_RESULTS) FLOW_LOGS=$(CHECK_LOGS) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
+            CHECK_IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) CHECK_THREADS=$(CHECK_THREADS) LOOP_LANES=$(LANES)
 OPENROAD_PYTHON = openroad -python -exit -no_splash
 OPENROAD_TCL = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
@@ -40,11 +41,12 @@ check-vt:
 # placed database to them, on the final database.
 check-utilization:
 	mkdir -p $(CHECK_DIR)
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_ODB) flow/config.mk --final >$(CHECK_DIR)/floorplan_final.rpt 2>&1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_ODB) flow/config.mk --variant $(VARIANT) --final >$(CHECK_DIR)/floorplan_final.rpt 2>&1; \
 	  status=$$?; grep -v '^\[' $(CHECK_DIR)/floorplan_final.rpt; exit $$status
 
 check-scan:
-	SCAN_REPORT=$(CHECK_DIR)/scan_shift.rpt scripts/scan_shift_sim.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(CHECK_ENV) SCAN_WORK=$(CHECK_DIR)/scan SCAN_REPORT=$(CHECK_DIR)/scan_shift.rpt \
+	  scripts/scan_shift_sim.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
 
 # Hold slack of every input port path, at least 10 ps at SS and FF in both modes
 PORT_RUNS = func/SS func/FF shift/SS shift/FF
@@ -75,12 +77,12 @@ check-arrivals:
 	done; exit $$status
 
 check-keys:
-	KEYS_WORK=$(CHECK_DIR)/keys KEYS_REPORT=$(CHECK_DIR)/key_clear.rpt CHECK_THREADS=$(CHECK_THREADS) \
+	$(CHECK_ENV) KEYS_LANES=$(LANES) KEYS_WORK=$(CHECK_DIR)/keys KEYS_REPORT=$(CHECK_DIR)/key_clear.rpt \
 	  scripts/key_clear_sim.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
 
 # BAD INPUTS
 # Each target feeds one check an input that it must reject, and passes only
-# when the check fails. Reports go to build/checks/bad/.
+# when the check fails.
 BAD_DIR := $(CHECK_DIR)/bad
 
 check-bad-inputs: check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan check-bad-keys \
@@ -96,14 +98,18 @@ check-bad-tracks:
 	  --report $(BAD_DIR)/reserved_tracks_merged_lef.rpt
 	@echo "check-bad-tracks: the planted wire and the merged abstract failed the check, as they must"
 
-# A multicycle path on lane 0's round loop, then a slack floor above the period
+# A multicycle path on lane 0's round loop, a slack floor above the period,
+# and one lane more than the design has
 check-bad-loops:
 	mkdir -p $(BAD_DIR)
 	echo 'set_multicycle_path 2 -setup -from [get_cells -hierarchical {*g_lane[0]*state_q*}] -to [get_cells -hierarchical {*g_lane[0]*state_q*}]' >$(BAD_DIR)/loop_exception.sdc
 	! $(CHECK_ENV) CHECK_EXTRA_SDC=$(BAD_DIR)/loop_exception.sdc LOOP_REPORT=$(BAD_DIR)/round_loop_exception.rpt \
 	  $(OPENROAD_TCL) scripts/round_loop_slack.tcl
 	! $(CHECK_ENV) LOOP_MIN_SLACK_PS=1176 LOOP_REPORT=$(BAD_DIR)/round_loop_floor.rpt $(OPENROAD_TCL) scripts/round_loop_slack.tcl
-	@echo "check-bad-loops: the exception and the raised floor both failed the check, as they must"
+	! $(CHECK_ENV) LOOP_LANES=$$(($(LANES) + 1)) LOOP_REPORT=$(BAD_DIR)/round_loop_lanes.rpt \
+	  $(OPENROAD_TCL) scripts/round_loop_slack.tcl
+	grep -q '^FAIL  state clock gates found for lanes' $(BAD_DIR)/round_loop_lanes.rpt
+	@echo "check-bad-loops: the exception, the raised floor and the extra lane failed the check, as they must"
 
 # cfg_clk moved 150 ps late, and a clock-path slew limit of 1 ps
 check-bad-clocks:
@@ -125,19 +131,24 @@ check-bad-scan:
 	mkdir -p $(BAD_DIR)
 	sed '/g_lane\[0\]\.u_lane\.u_state_gate\.u_icg/,/;/ s/\.SE([^)]*)/.SE(1'\''b0)/' $(CHECK_NETLIST) >$(BAD_DIR)/gate_closed.v
 	! cmp -s $(CHECK_NETLIST) $(BAD_DIR)/gate_closed.v
-	! SCAN_WORK=$(BAD_DIR)/scan SCAN_REPORT=$(BAD_DIR)/scan_shift.rpt scripts/scan_shift_sim.sh $(BAD_DIR)/gate_closed.v $(CHECK_CHAINS)
+	! $(CHECK_ENV) SCAN_WORK=$(BAD_DIR)/scan SCAN_REPORT=$(BAD_DIR)/scan_shift.rpt \
+	  scripts/scan_shift_sim.sh $(BAD_DIR)/gate_closed.v $(CHECK_CHAINS)
 	@echo "check-bad-scan: the closed clock gate failed the shift simulation, as it must"
 
 # The KEY_CLEAR command register with its D input tied low, so that the clear
-# never reaches the lanes, the held copies or the key register
+# never reaches the lanes, the held copies or the key register, and one lane
+# more than the design has
 check-bad-keys:
 	mkdir -p $(BAD_DIR)
 	sed '/u_job_ctrl\.hash_key_clear\$$/,/;/ s/\.D([^)]*)/.D(1'\''b0)/' $(CHECK_NETLIST) >$(BAD_DIR)/clear_disabled.v
 	! cmp -s $(CHECK_NETLIST) $(BAD_DIR)/clear_disabled.v
-	! KEYS_WORK=$(BAD_DIR)/keys KEYS_REPORT=$(BAD_DIR)/key_clear.rpt CHECK_THREADS=$(CHECK_THREADS) \
+	! $(CHECK_ENV) KEYS_LANES=$(LANES) KEYS_WORK=$(BAD_DIR)/keys KEYS_REPORT=$(BAD_DIR)/key_clear.rpt \
 	  scripts/key_clear_sim.sh $(BAD_DIR)/clear_disabled.v $(CHECK_CHAINS)
 	grep -q 'case KEY_CLEAR: flops judged .* result FAIL' $(BAD_DIR)/key_clear.rpt
-	@echo "check-bad-keys: the disabled clear failed the KEY_CLEAR case, as it must"
+	! $(CHECK_ENV) KEYS_LANES=$$(($(LANES) + 1)) KEYS_WORK=$(BAD_DIR)/keys KEYS_REPORT=$(BAD_DIR)/key_clear_lanes.rpt \
+	  scripts/key_clear_sim.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
+	grep -q '^FAIL  judged flops: lane $(LANES): 0 lane state flops, not 1600' $(BAD_DIR)/key_clear_lanes.rpt
+	@echo "check-bad-keys: the disabled clear failed the KEY_CLEAR case and the extra lane the count, as they must"
 
 # A hold floor of 200 ps, above what any port path has
 check-bad-ports:
@@ -150,7 +161,7 @@ check-bad-ports:
 # A utilization ceiling of 10%
 check-bad-utilization:
 	mkdir -p $(BAD_DIR)
-	! LODDON_UTILIZATION_MAX=0.10 $(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_ODB) flow/config.mk --final >$(BAD_DIR)/floorplan_final.rpt 2>&1
+	! LODDON_UTILIZATION_MAX=0.10 $(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_ODB) flow/config.mk --variant $(VARIANT) --final >$(BAD_DIR)/floorplan_final.rpt 2>&1
 	@echo "check-bad-utilization: the 10% ceiling failed the check, as it must"
 
 # The port table with the AXI4 master's budget taken out of the constraints,

@@ -8,6 +8,15 @@ proc setting {name default} {
   return $default
 }
 
+# Paths from the checkout root
+proc shown {path} {
+  set full [file join [pwd] $path]
+  if {[string first $::root/ $full] == 0} {
+    return [string range $full [string length $::root/] end]
+  }
+  return $path
+}
+
 set results [setting FLOW_RESULTS $root/build/flow/results/asap7/loddon_itr/base]
 set odb_file [setting CHECK_ODB $results/6_final.odb]
 set spef_file [setting CHECK_SPEF $results/6_final.spef]
@@ -80,12 +89,12 @@ if {[info exists ::env(CLOCK_RUN)]} {
       read_liberty $lib
     }
     if {$spef_file eq "estimate"} {
-    set ::env(PLATFORM_DIR) $flow_home/platforms/asap7
-    source $root/flow/parasitics.tcl
-    estimate_parasitics -placement
-  } else {
-    read_spef $spef_file
-  }
+      set ::env(PLATFORM_DIR) $flow_home/platforms/asap7
+      source $root/flow/parasitics.tcl
+      estimate_parasitics -placement
+    } else {
+      read_spef $spef_file
+    }
     set ::clock_tree_built 1
     read_sdc [setting CHECK_SDC_[string toupper $mode] $root/constraints/$mode.sdc]
     foreach file $extra_sdc {
@@ -304,13 +313,13 @@ proc fail {text} {
 }
 
 say "CLOCK REPORT"
-say "database     $odb_file"
-say "parasitics   $spef_file"
+say "database     [shown $odb_file]"
+say "parasitics   [shown $spef_file]"
 foreach mode $modes {
-  say "constraints  [setting CHECK_SDC_[string toupper $mode] $root/constraints/$mode.sdc] (mode $mode)"
+  say "constraints  [shown [setting CHECK_SDC_[string toupper $mode] $root/constraints/$mode.sdc]] (mode $mode)"
 }
 if {$extra_sdc ne ""} {
-  say "added        $extra_sdc"
+  say "added        [lmap file $extra_sdc {shown $file}]"
 }
 say "arrival      late (max) arrival of the rising edge at register and SRAM clock pins, in ps from the ideal edge;"
 say "             early is the mean early (min) arrival, insertion the latest arrival less any source latency"
@@ -324,13 +333,13 @@ if {$spef_file ne "estimate"} {
 }
 foreach file $inputs {
   if {![file readable $file]} {
-    fail "missing input $file"
+    fail "missing input [shown $file]"
   }
 }
 foreach mode $modes {
   set sdc [setting CHECK_SDC_[string toupper $mode] $root/constraints/$mode.sdc]
   if {![file readable $sdc]} {
-    fail "missing input $sdc"
+    fail "missing input [shown $sdc]"
   }
 }
 if {[llength $failures]} {
@@ -351,7 +360,7 @@ foreach mode $modes {
     set ::env(CLOCK_TABLE) $table_file
     set log $work/${mode}_$corner.log
     if {[catch {exec openroad -exit -no_init -no_splash -threads [setting CHECK_THREADS 4] $script >& $log} error]} {
-      fail "$mode $corner: session failed, see $log"
+      fail "$mode $corner: session failed, see [shown $log]"
     }
     unset ::env(CLOCK_RUN)
     if {![file readable $table_file]} {
@@ -398,7 +407,7 @@ foreach mode $modes {
           fail "$mode $corner: [lindex $fields 1]"
         }
         default {
-          fail "$mode $corner: unread line '$line' in $table_file"
+          fail "$mode $corner: unread line '$line' in [shown $table_file]"
         }
       }
     }

@@ -10,6 +10,7 @@ SCALE = 2                              # pixels per gcell
 STEPS = 20                             # colour bins of 5% usage
 MARGIN = 6
 LINE = 10                              # text line height in pixels
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # 5x7 glyphs, one byte per column, bit 0 at the top
 FONT = {
@@ -63,6 +64,12 @@ WHITE = len(COLOURS)
 COLOURS.append((255, 255, 255))
 
 
+def shown(path):
+    """A path inside the checkout, from its root."""
+    full = os.path.abspath(path)
+    return os.path.relpath(full, ROOT) if full.startswith(ROOT + os.sep) else path
+
+
 def write_png(path, width, height, pixels):
     rows = b"".join(b"\x00" + bytes(pixels[y * width:(y + 1) * width]) for y in range(height))
 
@@ -84,14 +91,14 @@ def main():
     parser.add_argument("--report", help="text summary beside the picture")
     args = parser.parse_args()
     if not os.path.isfile(args.odb):
-        sys.exit(f"congestion_png: missing input {args.odb}")
+        sys.exit(f"congestion_png: missing input {shown(args.odb)}")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
     grid = block.getGCellGrid()
     if grid is None:
-        sys.exit(f"congestion_png: {args.odb} holds no global-route grid")
+        sys.exit(f"congestion_png: {shown(args.odb)} holds no global-route grid")
     xs, ys = list(grid.getGridX()), list(grid.getGridY())
     die = block.getDieArea()
     columns, rows = len(xs), len(ys)
@@ -126,7 +133,7 @@ def main():
                         overflow_max = (usage - capacity, (layer.getName(), x, y))
         layer_totals.append((layer.getName(), layer.getDirection()[0], capacity_sum, usage_sum))
     if not any(capacity for _, _, capacity, _ in layer_totals):
-        sys.exit(f"congestion_png: {args.odb} holds no routing capacity, so global routing has not run")
+        sys.exit(f"congestion_png: {shown(args.odb)} holds no routing capacity, so global routing has not run")
 
     macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
 
@@ -239,7 +246,7 @@ def main():
         share = f"{100 * usage / capacity:.1f}"
         lines.append(f"{name:<6} {direction:<4} {capacity:>10.0f} {usage:>10.0f} {share:>8}")
     lines.append("")
-    lines.append(f"picture {args.png}, {width} x {height} pixels, {os.path.getsize(args.png)} bytes")
+    lines.append(f"picture {shown(args.png)}, {width} x {height} pixels, {os.path.getsize(args.png)} bytes")
     print("\n".join(lines))
     if args.report:
         with open(args.report, "w") as out:

@@ -1,28 +1,7 @@
-# Hold buffers of a database by the paths they serve.
-#
-#   openroad -python -exit -no_splash scripts/hold_groups.py DB [--report FILE]
-#
-# The flow's hold repair names its buffers hold<N>. A chain is one such
-# buffer whose input is not driven by another, with every hold buffer behind
-# it; the registers it serves are those within six cells after it. Each
-# chain is put in the first group that fits:
-#
-#   scan links            every pin the chain feeds is a scan input (SI)
-#   input ports           an input port lies within six cells before it
-#   SRAM inputs           the chain reaches a macro pin
-#   lane state and held   it serves state_q or held_q of a hash lane from the
-#                         other of the two (within six cells before it)
-#   cfg and core copies   a register upstream is on the other clock
-#   other                 the rest
-#
-# Clocks are traced from each register's clock pin back to its clock port
-# through buffers, inverters and clock gates. The report also counts the
-# placed cells (fill, taps and decaps left out) and their area. The script
-# fails on a database that it can't read and on one without hold buffers,
-# since a flow that repairs hold always leaves some and a renamed buffer
-# would otherwise read as none.
 import argparse
 import collections
+import os
+import re
 import sys
 
 import odb
@@ -33,7 +12,14 @@ parser.add_argument("odb")
 parser.add_argument("--report")
 args = parser.parse_args()
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 lines = []
+
+
+def shown(path):
+    """A path inside the checkout, from its root."""
+    full = os.path.abspath(path)
+    return os.path.relpath(full, ROOT) if full.startswith(ROOT + os.sep) else path
 
 
 def say(text):
@@ -49,7 +35,7 @@ def finish(ok):
 
 
 say("HOLD BUFFERS BY GROUP")
-say("database  %s" % args.odb)
+say("database  %s" % shown(args.odb))
 tech = Tech()
 design = Design(tech)
 try:
@@ -186,24 +172,35 @@ def downstream(sinks):
     return registers, macros, ports
 
 
+LANE_REGISTER = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.(state_q|held_q)\b")
+
+
 def lane_register(inst):
-    name = inst.getName()
-    if ".u_lane." not in name:
-        return None
-    for kind in ("state_q", "held_q"):
-        if ".u_lane.%s" % kind in name:
-            return name.split(".u_lane.")[0] + "/" + kind
-    return None
+    """(lane, register) of a lane's state or held flop, or None."""
+    found = LANE_REGISTER.search(inst.getName())
+    return (int(found.group(1)), found.group(2)) if found else None
 
 
 holds = [inst for inst in block.getInsts() if is_hold(inst)]
 say("hold buffers  %d" % len(holds))
+# The flow always repairs some hold, so a database without hold* cells has
+# renamed them and would otherwise read as clean.
 if not holds:
     say("FAIL  no cell named hold*: the flow repairs hold, so the names have changed")
     finish(False)
 
+# CHAINS AND GROUPS
+# A chain is a hold buffer whose input no other hold buffer drives, with
+# every hold buffer behind it. It serves the registers within six cells
+# after it and goes to the first group that fits: scan links (it feeds only
+# SI pins), input ports (a port within six cells before it), SRAM inputs (it
+# reaches a macro pin), lane state and held (it serves state_q or held_q of
+# a lane from the other of the two in that same lane), cfg and core copies
+# (a register before it is on the other clock), and other.
 counts = collections.Counter()
 chains = collections.Counter()
+lane_counts = collections.Counter()
+lane_chains = collections.Counter()
 for head in holds:
     head_input = [i for i in head.getITerms() if i.isInputSignal()][0]
     source = driver(head_input.getNet())
@@ -243,9 +240,12 @@ for head in holds:
         sink_clocks = set(clock_of(s) for s in sink_regs)
         start_clocks = set(clock_of(s) for s in starts)
         crossing = any(a != b for a in start_clocks for b in sink_clocks)
-        lane_copy = any(a.split("/")[0] == b.split("/")[0] and a != b for a in start_lanes for b in sink_lanes)
-        if lane_copy:
+        copy_lanes = sorted({a[0] for a in start_lanes for b in sink_lanes if a[0] == b[0] and a[1] != b[1]})
+        if copy_lanes:
             group = "lane state and held"
+            lane = " and ".join(str(number) for number in copy_lanes)
+            lane_counts[lane] += size
+            lane_chains[lane] += 1
         elif crossing:
             group = "cfg and core copies"
         else:
@@ -256,8 +256,12 @@ for head in holds:
 ORDER = ["scan links", "input ports", "lane state and held", "SRAM inputs", "cfg and core copies", "other"]
 say("")
 say("%-22s %8s %8s" % ("group", "buffers", "chains"))
+design_lanes = sorted({found[0] for found in map(lane_register, block.getInsts()) if found})
 for group in ORDER:
     say("%-22s %8d %8d" % (group, counts[group], chains[group]))
+    if group == "lane state and held" and len(design_lanes) > 1:
+        for lane in sorted(set(map(str, design_lanes)) | set(lane_counts)):
+            say("%-22s %8d %8d" % ("  lane " + lane, lane_counts[lane], lane_chains[lane]))
 say("%-22s %8d %8d" % ("all", sum(counts.values()), sum(chains.values())))
 if sum(counts.values()) != len(holds):
     say("FAIL  %d hold buffers lie in no chain" % (len(holds) - sum(counts.values())))

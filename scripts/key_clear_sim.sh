@@ -5,6 +5,7 @@ results=${FLOW_RESULTS:-$root/build/flow/results/asap7/loddon_itr/base}
 netlist=${1:-${KEYS_NETLIST:-$results/6_final.v}}
 logs=${FLOW_LOGS:-$root/build/flow/logs/asap7/loddon_itr/base}
 chains=${2:-${KEYS_CHAINS:-$logs/3_3_place_gp.log}}
+lanes=${KEYS_LANES:-}
 work=${KEYS_WORK:-$root/build/checks/keys}
 report=${KEYS_REPORT:-$root/build/checks/key_clear.rpt}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
@@ -23,6 +24,14 @@ say() {
     echo "$*" | tee -a "$report"
 }
 
+# Paths from the checkout root
+shown() {
+    case $1 in
+        "$root"/*) echo "${1#"$root"/}" ;;
+        *) echo "$1" ;;
+    esac
+}
+
 finish() {
     say "result $1"
     [ "$1" = PASS ]
@@ -30,16 +39,20 @@ finish() {
 }
 
 say "KEY MATERIAL AFTER KEY_CLEAR AND CORE RESET"
-say "netlist      $netlist"
-say "chain order  $chains"
+say "netlist      $(shown "$netlist")"
+say "chain order  $(shown "$chains")"
 
 # INPUTS
 for file in "$netlist" "$chains"; do
     if [ ! -r "$file" ]; then
-        say "FAIL  missing input $file"
+        say "FAIL  missing input $(shown "$file")"
         finish FAIL
     fi
 done
+if ! [[ $lanes =~ ^[1-9][0-9]*$ ]]; then
+    say "FAIL  KEYS_LANES must give the design's lane count, not '$lanes'"
+    finish FAIL
+fi
 for tool in yosys python3 verilator; do
     if ! command -v "$tool" >/dev/null; then
         say "FAIL  $tool is not installed"
@@ -65,7 +78,7 @@ say "chains       $(grep -c '^chain' "$work/chains.log") traced, $(awk '/^chain/
 # A register bit is taken as the inverse of its flop's QN, because synthesis
 # puts the next state on D of SDFHx1, whose QN inverts it. The reference case
 # confirms this on every held-copy flop.
-if ! python3 - "$root/tests/scan" "$netlist" "$work" >"$work/map.log" 2>&1 <<'EOF'; then
+if ! python3 - "$root/tests/scan" "$netlist" "$work" "$lanes" >"$work/map.log" 2>&1 <<'EOF'; then
 import re
 import sys
 
@@ -81,6 +94,7 @@ GROUPS = [
 
 netlist = Netlist(sys.argv[2])
 work = sys.argv[3]
+lanes = int(sys.argv[4])
 ends = {netlist.net(f"scan_out[{chain}]"): chain for chain in range(CHAINS)}
 
 
@@ -93,7 +107,7 @@ def group_of(name):
 
 
 counts = {number: 0 for number, *_ in GROUPS}
-lanes = set()
+lane_counts = {}
 lines = []
 for chain in range(CHAINS):
     net = netlist.net(f"scan_in[{chain}]")
@@ -125,7 +139,7 @@ for chain in range(CHAINS):
         if group:
             counts[group] += 1
             if group != 3:
-                lanes.add(lane)
+                lane_counts[group, lane] = lane_counts.get((group, lane), 0) + 1
         if lane > 3 or index > 4095:
             sys.exit(f"{element}: lane or bit index out of range")
         invert = (inversions + 1) % 2
@@ -136,12 +150,19 @@ with open(f"{work}/key_unload.mem", "w") as out:
 
 for number, name, _, shown in GROUPS:
     print(f"judged {counts[number]} {name} flops matching {shown}")
+
+# 1600 state and 1600 held flops on each lane, none on others
 problems = []
-for number, name, _, _ in GROUPS[:2]:
-    if counts[number] == 0:
-        problems.append(f"no {name} flop matched")
-    elif counts[number] != 1600 * len(lanes):
-        problems.append(f"{counts[number]} {name} flops for {len(lanes)} lanes, not 1600 each")
+found_lanes = sorted({lane for _, lane in lane_counts} | set(range(lanes)))
+for lane in found_lanes:
+    print(f"lane {lane} {lane_counts.get((1, lane), 0)} lane state and {lane_counts.get((2, lane), 0)} held copy flops")
+    for number, name, _, _ in GROUPS[:2]:
+        count = lane_counts.get((number, lane), 0)
+        if lane >= lanes:
+            if count:
+                problems.append(f"lane {lane}: {count} {name} flops, but KEYS_LANES gives {lanes} lanes")
+        elif count != 1600:
+            problems.append(f"lane {lane}: {count} {name} flops, not 1600")
 if counts[3] == 0:
     problems.append("no key register flop matched")
 for problem in problems:
@@ -155,6 +176,7 @@ EOF
     finish FAIL
 fi
 grep '^judged' "$work/map.log" | sed 's/^judged /judged       /' | tee -a "$report"
+grep '^lane ' "$work/map.log" | sed 's/^\(lane [0-9]*\) */\1       /' | tee -a "$report"
 
 # CELL MODELS
 # As in the shift simulation, cells come from their Liberty functions at TT
@@ -172,7 +194,7 @@ for flavor in $flavors; do
     done
 done
 if ! yosys -q -l "$work/cells.log" -p "$libs delete ICG*_ASAP7_75t_*; write_verilog -noattr $work/cells.v" >/dev/null 2>&1; then
-    say "FAIL  cell models: yosys failed, see $work/cells.log"
+    say "FAIL  cell models: yosys failed, see $(shown "$work/cells.log")"
     finish FAIL
 fi
 
@@ -207,7 +229,7 @@ if ! verilator --binary --timing -j "${CHECK_THREADS:-4}" --top-module key_clear
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-PINMISSING \
     --timescale 1ns/1ps --x-assign unique --x-initial unique \
     $bench "$netlist" $models >build.log 2>&1; then
-    say "FAIL  verilator build failed, see $work/build.log"
+    say "FAIL  verilator build failed, see $(shown "$work/build.log")"
     finish FAIL
 fi
 timeout "${KEYS_TIMEOUT:-900}" ./obj/Vkey_clear_tb +verilator+rand+reset+2 +verilator+seed+11 >run.log 2>&1
@@ -216,7 +238,7 @@ say "run          $((SECONDS - start)) s including the build, exit status $statu
 grep '^KEYS ' run.log | sed 's/^KEYS /             /' | tee -a "$report"
 if [ $status -ne 0 ] || ! grep -q '^KEYS PASS' run.log; then
     grep '^BENCH FAIL' run.log | head -n 10 | sed 's/^/FAIL  /' | tee -a "$report"
-    say "FAIL  $(grep '^KEYS \(PASS\|FAIL\)$' run.log || echo "no result line, see $work/run.log")"
+    say "FAIL  $(grep '^KEYS \(PASS\|FAIL\)$' run.log || echo "no result line, see $(shown "$work/run.log")")"
     finish FAIL
 fi
 finish PASS

@@ -6,9 +6,9 @@ import odb
 
 SCALE = 3                              # pixels per micron
 COLOURS = [                            # flops by the unit whose name they carry
-    ("u_core.u_hash.g_lane\\[0\\]", (40, 90, 200)),
-    ("u_core.u_hash.g_lane\\[1\\]", (30, 150, 70)),
-    ("u_core.u_hash.g_lane\\[2\\]", (20, 160, 160)),
+    ("u_core.u_hash.g_lane[0]", (40, 90, 200)),
+    ("u_core.u_hash.g_lane[1]", (30, 150, 70)),
+    ("u_core.u_hash.g_lane[2]", (150, 190, 40)),
     ("u_core.u_hash", (120, 120, 220)),
     ("u_core.u_loader", (0, 150, 150)),
     ("u_core.u_assembler", (170, 110, 0)),
@@ -66,7 +66,8 @@ def main():
         elif not master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
             fill(inst.getBBox(), OTHER)
     for inst in flops:
-        colour = next((c for prefix, c in COLOURS if inst.getName().startswith(prefix)), (60, 60, 60))
+        name = inst.getName().replace("\\", "")
+        colour = next((c for prefix, c in COLOURS if name.startswith(prefix)), (60, 60, 60))
         fill(inst.getBBox(), colour)
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):

@@ -1,9 +1,14 @@
-# CHANNEL-MOUTH DENSITY REPORT
-# Cell area share in the band above each gap between the south macros (the
-# band that flow/mouths.tcl pads: 3 um beyond each macro edge, 17 um above the
-# macros' top) against the whole core's free area, with the cells of each band
-# by kind and its largest register groups.
-# Usage: DENSITY_ODB=<database> openroad -exit -no_init -no_splash scripts/mouth_density.tcl
+set root [file normalize [file join [file dirname [info script]] ..]]
+
+# Paths from the checkout root
+proc shown {path} {
+  set full [file join [pwd] $path]
+  if {[string first $::root/ $full] == 0} {
+    return [string range $full [string length $::root/] end]
+  }
+  return $path
+}
+
 if {![info exists ::env(DENSITY_ODB)] || ![file exists $::env(DENSITY_ODB)]} {
   puts stderr "mouth_density: no database (DENSITY_ODB)"
   exit 1
@@ -28,6 +33,10 @@ if {[llength $south] < 2} {
   puts stderr "mouth_density: fewer than two macros on the core's bottom edge"
   exit 1
 }
+
+# MOUTH BANDS
+# The band above each gap between the south macros, as flow/mouths.tcl pads
+# it: 3 um beyond each macro edge and 17 um above the macros' top.
 set south [lsort -integer -index 0 $south]
 set bands {}
 for {set i 1} {$i < [llength $south]} {incr i} {
@@ -66,10 +75,16 @@ foreach inst [$block getInsts] {
       dict set area $name [expr {[dict get $area $name] + $a}]
       set k [kind $inst $master]
       dict incr count "$name $k"
+      # Bit indices go, generate indices stay, so that each lane is a group.
       if {$k eq "register"} {
-        set group [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {}]
-        set group [regsub {\$.*$} $group {}]
-        dict incr groups "$name $group"
+        set parts {}
+        foreach part [split [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}] .] {
+          if {![string match g_* $part]} {
+            set part [regsub -all {\[[0-9]+\]} $part {}]
+          }
+          lappend parts $part
+        }
+        dict incr groups "$name [join $parts .]"
       }
       break
     }
@@ -77,7 +92,7 @@ foreach inst [$block getInsts] {
 }
 set free [expr {double([$core dx]) * [$core dy] - $macro_area}]
 puts "CHANNEL-MOUTH DENSITY"
-puts "database     $::env(DENSITY_ODB)"
+puts "database     [shown $::env(DENSITY_ODB)]"
 puts "core         [format %.1f [expr {100 * $total / $free}]]% cell area of the free core area (cells without fill and decap)"
 foreach band $bands {
   lassign $band name x0 y0 x1 y1

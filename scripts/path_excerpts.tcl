@@ -8,6 +8,15 @@ proc setting {name default} {
   return $default
 }
 
+# Paths from the checkout root
+proc shown {path} {
+  set full [file join [pwd] $path]
+  if {[string first $::root/ $full] == 0} {
+    return [string range $full [string length $::root/] end]
+  }
+  return $path
+}
+
 set results [setting FLOW_RESULTS $root/build/flow/results/asap7/loddon_itr/base]
 set odb_file [setting CHECK_ODB $results/6_final.odb]
 set spef_file [setting CHECK_SPEF $results/6_final.spef]
@@ -76,9 +85,9 @@ if {[info exists ::env(EXCERPT_RUN)]} {
 
   set report [open $report_file w]
   puts $report "$mode mode, $corner corner, $check: worst path of each path group"
-  puts $report "database     $odb_file"
-  puts $report "parasitics   $spef_file"
-  puts $report "constraints  [setting CHECK_SDC_[string toupper $mode] $root/constraints/$mode.sdc]"
+  puts $report "database     [shown $odb_file]"
+  puts $report "parasitics   [shown $spef_file]"
+  puts $report "constraints  [shown [setting CHECK_SDC_[string toupper $mode] $root/constraints/$mode.sdc]]"
   puts $report "liberty      [llength $libs] files at $corner, [join [lsort [dict keys $flavors]] {, }] and the SRAM macros"
   puts $report ""
   puts $report [string trim $text]
@@ -128,17 +137,17 @@ proc fail {text} {
 }
 
 say "PATH EXCERPTS"
-say "database     $odb_file"
-say "parasitics   $spef_file"
+say "database     [shown $odb_file]"
+say "parasitics   [shown $spef_file]"
 set inputs [list $odb_file $spef_file]
 foreach mode $modes {
   set sdc [setting CHECK_SDC_[string toupper $mode] $root/constraints/$mode.sdc]
-  say "constraints  $sdc (mode $mode)"
+  say "constraints  [shown $sdc] (mode $mode)"
   lappend inputs $sdc
 }
 foreach file $inputs {
   if {![file readable $file]} {
-    fail "missing input $file"
+    fail "missing input [shown $file]"
   }
 }
 if {[llength $failures]} {
@@ -154,7 +163,7 @@ foreach mode $modes {
     set ::env(EXCERPT_RUN) [list $mode $corner $delay $check]
     set log $work/${mode}_$corner.log
     if {[catch {exec openroad -exit -no_init -no_splash -threads [setting CHECK_THREADS 4] $script >& $log} error]} {
-      fail "$mode $corner: session failed, see $log"
+      fail "$mode $corner: session failed, see [shown $log]"
     }
     unset ::env(EXCERPT_RUN)
     if {![file readable $table_file]} {
@@ -178,7 +187,7 @@ foreach mode $modes {
         }
         "" {}
         default {
-          fail "$mode $corner: unread line '$line' in $table_file"
+          fail "$mode $corner: unread line '$line' in [shown $table_file]"
         }
       }
     }
@@ -186,7 +195,7 @@ foreach mode $modes {
       fail "$mode $corner: the $check report holds no path"
     }
     if {![file readable $report_file] || [file size $report_file] == 0} {
-      fail "$mode $corner: empty report $report_file"
+      fail "$mode $corner: empty report [shown $report_file]"
     }
   }
 }

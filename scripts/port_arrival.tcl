@@ -1,22 +1,19 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 
-# Clock arrival of the port registers against the mean, in one mode and
-# corner: the mean rising arrival at all registers of each clock (as the
-# port budgets count it), and the mean, earliest and latest arrival of the
-# registers that capture an input port and of those that drive an output
-# port. The port registers are found in the netlist: through logic from each
-# input port (clocks, resets and the test controls left out) to a register's
-# D pin, and back from each output port to the register that drives it. The
-# same figures can be read with the drivers left off the ports (an ideal
-# edge at the clock ports, as the hand-off models' sessions see it), for the
-# difference of the two clocks' mean arrivals (ARRIVAL_DRIVERS=0). The
-# script fails on a design it can't read and on one with no port register.
-
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
   return $default
+}
+
+# Paths from the checkout root
+proc shown {path} {
+  set full [file join [pwd] $path]
+  if {[string first $::root/ $full] == 0} {
+    return [string range $full [string length $::root/] end]
+  }
+  return $path
 }
 
 set results [setting FLOW_RESULTS $root/build/flow/results/asap7/loddon_itr/base]
@@ -42,8 +39,8 @@ proc finish {result} {
 }
 
 say "PORT REGISTER ARRIVALS"
-say "database     $odb_file"
-say "parasitics   $spef_file"
+say "database     [shown $odb_file]"
+say "parasitics   [shown $spef_file]"
 say "mode         $mode, corner $corner"
 
 if {[catch {
@@ -78,6 +75,8 @@ if {[catch {
 }
 
 # PORT REGISTERS
+# Registers that capture an input port through logic, and those that drive
+# an output port. Clocks, resets and the test controls are left out.
 proc sequential {master} {
   set name [$master getName]
   return [expr {[$master isBlock] || [string match SDF* $name] || [string match DFF* $name] || [string match DLL* $name] || [string match ICG* $name]}]

@@ -7,6 +7,15 @@ proc setting {name default} {
   return $default
 }
 
+# Paths from the checkout root
+proc shown {path} {
+  set full [file join [pwd] $path]
+  if {[string first $::root/ $full] == 0} {
+    return [string range $full [string length $::root/] end]
+  }
+  return $path
+}
+
 set results [setting FLOW_RESULTS $root/build/flow/results/asap7/loddon_itr/base]
 set odb_file [setting CHECK_ODB $results/6_final.odb]
 set spef_file [setting CHECK_SPEF $results/6_final.spef]
@@ -31,8 +40,8 @@ proc finish {result} {
 }
 
 say "PORT HOLD SLACK"
-say "database     $odb_file"
-say "parasitics   $spef_file"
+say "database     [shown $odb_file]"
+say "parasitics   [shown $spef_file]"
 say "mode         $mode, corner $corner, floor $floor_ps ps"
 
 # DESIGN AND CORNER

@@ -51,6 +51,7 @@ UNBUDGETED = {"core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n", "scan_en", "scan
 SCAN_DATA = ("scan_in", "scan_out")
 # Groups of the pin table: ports that share a prefix count together.
 PIN_GROUPS = ("m_axi_", "fence_", "key_", "s_axil_", "scan_")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def arguments():
@@ -67,6 +68,12 @@ def arguments():
 
 def fail(text):
     sys.exit(f"port_models: {text}")
+
+
+def shown(path):
+    """A path inside the checkout, from its root."""
+    full = os.path.abspath(path)
+    return os.path.relpath(full, ROOT) if full.startswith(ROOT + os.sep) else path
 
 
 def pattern_regex(pattern):
@@ -100,7 +107,7 @@ def budgets(folder):
 def liberty_pins(path):
     """Each pin's direction and timing arcs: {pin: (direction, [arc])}, arc a dict."""
     if not os.path.isfile(path):
-        fail(f"missing model {path}")
+        fail(f"missing model {shown(path)}")
     pins = {}
     stack = []
     pin = None
@@ -124,7 +131,7 @@ def liberty_pins(path):
                 continue
             if line == "}":
                 if not stack:
-                    fail(f"{path}:{number}: unbalanced brace")
+                    fail(f"{shown(path)}:{number}: unbalanced brace")
                 kind = stack.pop()
                 if kind == "pin":
                     pin = None
@@ -146,11 +153,11 @@ def liberty_pins(path):
                 try:
                     table[values.group(1)] = [float(word) for word in values.group(2).split(",")]
                 except ValueError:
-                    fail(f"{path}:{number}: unparsed table: {line}")
+                    fail(f"{shown(path)}:{number}: unparsed table: {line}")
     if stack:
-        fail(f"{path}: the file ends inside a group")
+        fail(f"{shown(path)}: the file ends inside a group")
     if not pins:
-        fail(f"{path}: no pin")
+        fail(f"{shown(path)}: no pin")
     return pins
 
 
@@ -172,18 +179,18 @@ def at_load(table, load):
 def arrivals(path):
     means = {}
     if not os.path.isfile(path):
-        fail(f"missing clock arrivals {path}")
+        fail(f"missing clock arrivals {shown(path)}")
     with open(path) as text:
         for number, line in enumerate(text, 1):
             if line.startswith("#") or not line.strip():
                 continue
             words = line.split()
             if len(words) != 2:
-                fail(f"{path}:{number}: unparsed line: {line.strip()}")
+                fail(f"{shown(path)}:{number}: unparsed line: {line.strip()}")
             means[words[0]] = float(words[1])
     for clock in PERIODS:
         if clock not in means:
-            fail(f"{path}: no mean arrival of {clock}")
+            fail(f"{shown(path)}: no mean arrival of {clock}")
     return means
 
 
@@ -220,7 +227,7 @@ def group_figures(pins, names, direction):
 def lef_pins(path):
     """Signal pins of the LEF abstract by group, edge and layer, and the supply pins' layers."""
     if not os.path.isfile(path):
-        fail(f"missing abstract {path}")
+        fail(f"missing abstract {shown(path)}")
     size = None
     pin = use = layer = None
     places = {}
@@ -234,7 +241,7 @@ def lef_pins(path):
                 try:
                     size = (float(words[1]), float(words[3]))
                 except (IndexError, ValueError):
-                    fail(f"{path}:{number}: unparsed SIZE line")
+                    fail(f"{shown(path)}:{number}: unparsed SIZE line")
             elif words[0] == "PIN":
                 pin, use, layer = words[1], "SIGNAL", None
             elif words[0] == "USE" and pin is not None:
@@ -245,22 +252,22 @@ def lef_pins(path):
                 try:
                     x0, y0, x1, y1 = (float(word) for word in words[-4:])
                 except ValueError:
-                    fail(f"{path}:{number}: unparsed RECT line")
+                    fail(f"{shown(path)}:{number}: unparsed RECT line")
                 if use in ("POWER", "GROUND"):
                     supplies.setdefault(pin, set()).add(layer)
                     continue
                 if size is None:
-                    fail(f"{path}: a pin before the macro's SIZE")
+                    fail(f"{shown(path)}: a pin before the macro's SIZE")
                 width, height = size
                 edge = ("west" if x0 <= 0.001 else "east" if x1 >= width - 0.001 else
                         "south" if y0 <= 0.001 else "north" if y1 >= height - 0.001 else None)
                 if edge is None:
-                    fail(f"{path}:{number}: pin {pin} does not touch the die edge")
+                    fail(f"{shown(path)}:{number}: pin {pin} does not touch the die edge")
                 places.setdefault(pin, set()).add((edge, layer))
             elif words[0] == "END" and len(words) == 2 and words[1] == pin:
                 pin = None
     if not places:
-        fail(f"{path}: no signal pin")
+        fail(f"{shown(path)}: no signal pin")
     groups = {}
     for name, spots in places.items():
         base = name.split("[")[0]
@@ -325,7 +332,7 @@ def main():
 
     lines = [
         "PORT TIMING OF THE HAND-OFF MODELS",
-        f"models       {os.path.join(args.views, 'loddon_itr_slow.lib')} (SS), loddon_itr_fast.lib (FF)",
+        f"models       {shown(os.path.join(args.views, 'loddon_itr_slow.lib'))} (SS), loddon_itr_fast.lib (FF)",
         f"run          {args.run or 'not named'}",
         f"mean arrival core_clk {mean_ss['core_clk']:.1f} ps at SS, {mean_ff['core_clk']:.1f} at FF; "
         f"cfg_clk {mean_ss['cfg_clk']:.1f} at SS, {mean_ff['cfg_clk']:.1f} at FF (from the clock port)",
@@ -352,7 +359,7 @@ def main():
     pin_rows = []
     if args.lef:
         size, groups, supplies = lef_pins(args.lef)
-        lines += ["", f"PINS BY EDGE AND LAYER ({args.lef}, {size[0]:.3f} x {size[1]:.3f} um)"]
+        lines += ["", f"PINS BY EDGE AND LAYER ({shown(args.lef)}, {size[0]:.3f} x {size[1]:.3f} um)"]
         for group in sorted(groups):
             spots = ", ".join(f"{count} {edge} {layer}" for (edge, layer), count in sorted(groups[group].items()))
             label = group + "*" if group.endswith("_") else group

@@ -18,6 +18,12 @@ EVERY = 3
 TOP_WIDTH_UM = 0.032
 
 
+def shown(path):
+    """A path inside the checkout, from its root."""
+    full = os.path.abspath(path)
+    return os.path.relpath(full, ROOT) if full.startswith(ROOT + os.sep) else path
+
+
 def arguments():
     parser = argparse.ArgumentParser(description="M7 reserved-track check")
     parser.add_argument("database", nargs="?", default=os.environ.get("CHECK_ODB", os.path.join(RESULTS, "6_final.odb")))
@@ -169,7 +175,7 @@ def lef_shapes(path, dbu):
                 try:
                     x0, y0, x1, y1 = (round(float(word) * dbu) for word in words[-4:])
                 except ValueError:
-                    raise SystemExit(f"{path}:{number}: unparsed RECT line: {line.strip()}")
+                    raise SystemExit(f"{shown(path)}:{number}: unparsed RECT line: {line.strip()}")
                 yield layer, section, f"line {number}", (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
             elif words[0] == "END" and len(words) == 1:
                 layer = None
@@ -186,16 +192,16 @@ def plant(block, layer, die, period, offset, path):
     wire = odb.dbSWire_create(net, "ROUTED")
     odb.dbSBox_create(wire, layer, track - half, y - 5000, track + half, y + 5000, "STRIPE")
     odb.write_db(block.getDb(), path)
-    print(f"planted an M7 wire on net {net.getName()} at x = {track / 1000:.3f} um in {path}")
+    print(f"planted an M7 wire on net {net.getName()} at x = {track / 1000:.3f} um in {shown(path)}")
 
 
 def main():
     args = arguments()
     report = Report(args.report)
     report.say("RESERVED M7 TRACKS")
-    report.say(f"database     {args.database}")
+    report.say(f"database     {shown(args.database)}")
     if not os.path.isfile(args.database):
-        report.fail(f"missing input {args.database}")
+        report.fail(f"missing input {shown(args.database)}")
         report.finish()
 
     db = odb.dbDatabase.create()
@@ -270,9 +276,9 @@ def main():
     # The abstract must leave the same tracks open: its M7 pins and
     # obstructions are held to the same clearance.
     if args.lef:
-        report.say(f"abstract     {args.lef}")
+        report.say(f"abstract     {shown(args.lef)}")
         if not os.path.isfile(args.lef):
-            report.fail(f"missing input {args.lef}")
+            report.fail(f"missing input {shown(args.lef)}")
             report.finish()
         for shape_layer, kind, owner, (x0, y0, x1, y1) in lef_shapes(args.lef, dbu):
             if shape_layer != LAYER:
@@ -327,7 +333,7 @@ def main():
         else:
             report.lines.append(line)
     if len(violations) > 50:
-        print(f"  ... {len(violations) - 50} more in {report.path}")
+        print(f"  ... {len(violations) - 50} more in {shown(report.path)}")
     if violations:
         report.fail(f"{len(violations)} {LAYER} shapes touch or come within spacing of a reserved track")
     if checked == 0:

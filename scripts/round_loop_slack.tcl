@@ -7,6 +7,15 @@ proc setting {name default} {
   return $default
 }
 
+# Paths from the checkout root
+proc shown {path} {
+  set full [file join [pwd] $path]
+  if {[string first $::root/ $full] == 0} {
+    return [string range $full [string length $::root/] end]
+  }
+  return $path
+}
+
 set results [setting FLOW_RESULTS $root/build/flow/results/asap7/loddon_itr/base]
 set odb_file [setting CHECK_ODB $results/6_final.odb]
 set spef_file [setting CHECK_SPEF $results/6_final.spef]
@@ -60,9 +69,9 @@ puts $out "result FAIL (the check did not finish)"
 close $out
 
 say "ROUND LOOP SLACK"
-say "database     $odb_file"
-say "parasitics   $spef_file"
-say "constraints  $sdc_file (mode func)[expr {$extra_sdc ne "" ? " + $extra_sdc" : ""}]"
+say "database     [shown $odb_file]"
+say "parasitics   [shown $spef_file]"
+say "constraints  [shown $sdc_file] (mode func)[expr {$extra_sdc ne "" ? " + [lmap file $extra_sdc {shown $file}]" : ""}]"
 
 # INPUTS
 # A trial on a placed database may take parasitics estimated from
@@ -73,16 +82,11 @@ if {$spef_file ne "estimate"} {
 }
 foreach file $inputs {
   if {![file readable $file]} {
-    fail "missing input $file"
+    fail "missing input [shown $file]"
   }
 }
-if {$lanes eq ""} {
-  set top [open $root/rtl/loddon_itr.sv]
-  set text [read $top]
-  close $top
-  if {![regexp {parameter\s+int\s+LANES\s*=\s*([0-9]+)} $text -> lanes]} {
-    fail "no LANES parameter in rtl/loddon_itr.sv"
-  }
+if {![string is integer -strict $lanes] || $lanes < 1} {
+  fail "LOOP_LANES must give the design's lane count, not '$lanes'"
 }
 if {[llength $failures]} {
   finish
@@ -215,7 +219,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend wanted $lane
 }
 if {$found ne $wanted} {
-  fail "state clock gates found for lanes {$found}, the RTL has $lanes lanes"
+  fail "state clock gates found for lanes {$found}, LOOP_LANES gives $lanes lanes"
 }
 if {![llength $found]} {
   finish

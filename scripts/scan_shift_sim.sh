@@ -26,6 +26,14 @@ say() {
     echo "$*" | tee -a "$report"
 }
 
+# Paths from the checkout root
+shown() {
+    case $1 in
+        "$root"/*) echo "${1#"$root"/}" ;;
+        *) echo "$1" ;;
+    esac
+}
+
 finish() {
     say "result $1"
     [ "$1" = PASS ]
@@ -33,14 +41,14 @@ finish() {
 }
 
 say "SCAN SHIFT SIMULATION"
-say "netlist      $netlist"
-say "chain order  $chains"
+say "netlist      $(shown "$netlist")"
+say "chain order  $(shown "$chains")"
 say "simulator    $simulator"
 
 # INPUTS
 for file in "$netlist" "$chains"; do
     if [ "$file" != trace ] && [ ! -r "$file" ]; then
-        say "FAIL  missing input $file"
+        say "FAIL  missing input $(shown "$file")"
         finish FAIL
     fi
 done
@@ -92,7 +100,7 @@ for flavor in $flavors; do
     done
 done
 if ! yosys -q -l "$work/cells.log" -p "$libs delete ICG*_ASAP7_75t_*; write_verilog -noattr $work/cells.v" >/dev/null 2>&1; then
-    say "FAIL  cell models: yosys failed, see $work/cells.log"
+    say "FAIL  cell models: yosys failed, see $(shown "$work/cells.log")"
     finish FAIL
 fi
 
@@ -131,13 +139,13 @@ if [ "$simulator" = verilator ]; then
         -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-PINMISSING \
         --x-assign unique --x-initial unique \
         "$bench" "$netlist" $models >build.log 2>&1; then
-        say "FAIL  verilator build failed, see $work/build.log"
+        say "FAIL  verilator build failed, see $(shown "$work/build.log")"
         finish FAIL
     fi
     run=(./obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+7)
 else
     if ! iverilog -g2012 -s scan_shift_tb -o scan_shift.vvp "$bench" "$netlist" $models >build.log 2>&1; then
-        say "FAIL  iverilog build failed, see $work/build.log"
+        say "FAIL  iverilog build failed, see $(shown "$work/build.log")"
         finish FAIL
     fi
     run=(vvp -n scan_shift.vvp)
@@ -148,7 +156,7 @@ say "run          $((SECONDS - start)) s including the build, exit status $statu
 grep '^SCAN chain' run.log | sed 's/^SCAN /             /' >>"$report"
 if [ $status -ne 0 ] || ! grep -q '^SCAN PASS' run.log; then
     grep '^SCAN chain' run.log | awk '$11 != 0' | sed 's/^SCAN /FAIL  /' | tee -a "$report"
-    say "FAIL  shift simulation: $(grep '^SCAN \(PASS\|FAIL\)' run.log || echo "no result line, see $work/run.log")"
+    say "FAIL  shift simulation: $(grep '^SCAN \(PASS\|FAIL\)' run.log || echo "no result line, see $(shown "$work/run.log")")"
     finish FAIL
 fi
 say "shift        $(grep '^SCAN PASS' run.log | sed 's/^SCAN PASS //'), every chain as expected"

@@ -13,6 +13,12 @@ SEQUENTIAL = ("DFF", "SDF", "ASYNC_DFF", "DHL", "DLL", "ICG")
 CLOCK_THROUGH = ("BUF", "INV", "CKINV", "HB", "ICG")
 
 
+def shown(path):
+    """A path inside the checkout, from its root."""
+    full = os.path.abspath(path)
+    return os.path.relpath(full, ROOT) if full.startswith(ROOT + os.sep) else path
+
+
 def arguments():
     parser = argparse.ArgumentParser(description="threshold-voltage share")
     parser.add_argument("database", nargs="?", default=os.environ.get("CHECK_ODB", os.path.join(RESULTS, "6_final.odb")))
@@ -93,9 +99,9 @@ def main():
     with open(args.report, "w") as out:
         out.write("result FAIL (the check did not finish)\n")
     say("THRESHOLD VOLTAGE SHARE")
-    say(f"database     {args.database}")
+    say(f"database     {shown(args.database)}")
     if not os.path.isfile(args.database):
-        fail(f"missing input {args.database}")
+        fail(f"missing input {shown(args.database)}")
         finish()
     db = odb.dbDatabase.create()
     odb.read_db(db, args.database)
