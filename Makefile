@@ -27,7 +27,7 @@ include scripts/checks.mk
 
 # CHECKS
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench$(VARIANT_SUFFIX)
 
 test: ci
 
@@ -38,7 +38,7 @@ clean:
 	rm -rf build/*
 
 early:
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early$(VARIANT_SUFFIX)
 
 xcheck:
 	tb/run_xcheck.sh

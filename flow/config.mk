@@ -99,4 +99,10 @@ export VERILOG_DEFINES = -D ITR_LANES=2
 # wider than the south band (195.5 um). n = 1107.
 export DIE_AREA  = 0 0 212.576 177.120
 export CORE_AREA = 1.080 2.160 211.464 174.960
+
+# Lane regions in um, lane 0 then lane 1, side by side above the loader and
+# a band for the message, with a strip at the west edge for the key entry
+# and the fence tracker and one at the east for the assembler
+# (lane_regions.tcl).
+export LANE_REGIONS = 20.0 72.0 90.0 162.0 92.0 72.0 162.0 162.0
 endif

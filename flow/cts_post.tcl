@@ -83,11 +83,11 @@ foreach entry $::sram_clock_pins {
 # state_q[i]'s leaf. The pairs lie about a micron apart, so each bit's two
 # clocks run through the same cells and nearly the same wires at every
 # corner. Detailed placement then sets the twins beside their originals.
-proc ::clock_gate_net {pattern} {
+proc ::clock_gates {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-      lappend found [[$inst findITerm GCLK] getNet]
+      lappend found $inst
     }
   }
   return $found
@@ -98,109 +98,117 @@ proc ::register_bit {name kind} {
   }
   return ""
 }
-set state_nets [::clock_gate_net *.u_state_gate.u_icg]
-set held_nets [::clock_gate_net *.u_held_gate.u_icg]
-if {[llength $state_nets] != 1 || [llength $held_nets] != 1} {
-  error "cts: expected one state and one held clock gate, found [llength $state_nets] and [llength $held_nets]"
-}
-set state_root [lindex $state_nets 0]
-set held_root [lindex $held_nets 0]
-
-# The held registers by bit, and the held tree's cells and nets.
-set held_by_bit [dict create]
-set held_cells {}
-set held_tree_nets {}
-set stack [list $held_root]
-while {[llength $stack]} {
-  set net [lindex $stack end]
-  set stack [lrange $stack 0 end-1]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set bit [::register_bit [$inst getName] held_q]
-    if {$bit ne ""} {
-      dict set held_by_bit $bit $iterm
-      continue
-    }
-    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {*INV*} [[$inst getMaster] getName]]} {
-      error "cts: [$inst getName] ([[$inst getMaster] getName]) on the held tree is neither a held register nor a clock buffer"
-    }
-    lappend held_cells $inst
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        lappend held_tree_nets [$other getNet]
-        lappend stack [$other getNet]
-      }
-    }
-  }
-}
-if {[dict size $held_by_bit] != 1600} {
-  error "cts: [dict size $held_by_bit] held registers found under the held gate, 1600 expected"
-}
-dict for {bit iterm} $held_by_bit {
-  $iterm disconnect
-}
-foreach inst $held_cells {
-  odb::dbInst_destroy $inst
-}
-foreach net $held_tree_nets {
-  odb::dbNet_destroy $net
-}
-foreach iterm [$held_root getITerms] {
-  if {[$iterm isInputSignal]} {
-    error "cts: [[$iterm getInst] getName] is still on the held gate's net"
-  }
-}
-
-# The mirror, from the state gate down.
-set mirrored 0
+set lanes 0
 set twins 0
-set stack [list [list $state_root $held_root]]
-while {[llength $stack]} {
-  lassign [lindex $stack end] net twin_net
-  set stack [lrange $stack 0 end-1]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set bit [::register_bit [$inst getName] state_q]
-    if {$bit ne ""} {
-      if {![dict exists $held_by_bit $bit]} {
-        error "cts: no held_q\[$bit\] for [$inst getName]"
+foreach state_name [lsort [lmap gate [::clock_gates *.u_state_gate.u_icg] {$gate getName}]] {
+  set state_gate [$block findInst $state_name]
+  set held_gate [$block findInst [string map {.u_state_gate. .u_held_gate.} [$state_gate getName]]]
+  if {$held_gate eq "NULL"} {
+    error "cts: no held clock gate beside [$state_gate getName]"
+  }
+  set state_root [[$state_gate findITerm GCLK] getNet]
+  set held_root [[$held_gate findITerm GCLK] getNet]
+
+  # The held registers by bit, and the held tree's cells and nets.
+  set held_by_bit [dict create]
+  set held_cells {}
+  set held_tree_nets {}
+  set stack [list $held_root]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
-      [dict get $held_by_bit $bit] connect $twin_net
-      dict unset held_by_bit $bit
-      incr mirrored
-      continue
-    }
-    set master [$inst getMaster]
-    if {![string match {BUF*} [$master getName]] && ![string match {*INV*} [$master getName]]} {
-      error "cts: [$inst getName] ([$master getName]) on the state tree is neither a state register nor a clock buffer"
-    }
-    set twin [odb::dbInst_create [ord::get_db_block] $master clkbuf_held_mirror_$twins]
-    incr twins
-    lassign [$inst getLocation] x y
-    $twin setLocation $x $y
-    $twin setOrient [$inst getOrient]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm [[$iterm getMTerm] getName]] connect $twin_net
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        set twin_output [odb::dbNet_create [ord::get_db_block] clknet_held_mirror_$twins]
-        $twin_output setSigType CLOCK
-        [$twin findITerm [[$other getMTerm] getName]] connect $twin_output
-        lappend stack [list [$other getNet] $twin_output]
+      set inst [$iterm getInst]
+      set bit [::register_bit [$inst getName] held_q]
+      if {$bit ne ""} {
+        dict set held_by_bit $bit $iterm
+        continue
+      }
+      if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {*INV*} [[$inst getMaster] getName]]} {
+        error "cts: [$inst getName] ([[$inst getMaster] getName]) on the held tree is neither a held register nor a clock buffer"
+      }
+      lappend held_cells $inst
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend held_tree_nets [$other getNet]
+          lappend stack [$other getNet]
+        }
       }
     }
   }
+  if {[dict size $held_by_bit] != 1600} {
+    error "cts: [dict size $held_by_bit] held registers found under the held gate, 1600 expected"
+  }
+  dict for {bit iterm} $held_by_bit {
+    $iterm disconnect
+  }
+  foreach inst $held_cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $held_tree_nets {
+    odb::dbNet_destroy $net
+  }
+  foreach iterm [$held_root getITerms] {
+    if {[$iterm isInputSignal]} {
+      error "cts: [[$iterm getInst] getName] is still on the held gate's net"
+    }
+  }
+
+  # The mirror, from the state gate down.
+  set mirrored 0
+  set stack [list [list $state_root $held_root]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] net twin_net
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set bit [::register_bit [$inst getName] state_q]
+      if {$bit ne ""} {
+        if {![dict exists $held_by_bit $bit]} {
+          error "cts: no held_q\[$bit\] for [$inst getName]"
+        }
+        [dict get $held_by_bit $bit] connect $twin_net
+        dict unset held_by_bit $bit
+        incr mirrored
+        continue
+      }
+      set master [$inst getMaster]
+      if {![string match {BUF*} [$master getName]] && ![string match {*INV*} [$master getName]]} {
+        error "cts: [$inst getName] ([$master getName]) on the state tree is neither a state register nor a clock buffer"
+      }
+      set twin [odb::dbInst_create [ord::get_db_block] $master clkbuf_held_mirror_$twins]
+      incr twins
+      lassign [$inst getLocation] x y
+      $twin setLocation $x $y
+      $twin setOrient [$inst getOrient]
+      $twin setPlacementStatus PLACED
+      [$twin findITerm [[$iterm getMTerm] getName]] connect $twin_net
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set twin_output [odb::dbNet_create [ord::get_db_block] clknet_held_mirror_$twins]
+          $twin_output setSigType CLOCK
+          [$twin findITerm [[$other getMTerm] getName]] connect $twin_output
+          lappend stack [list [$other getNet] $twin_output]
+        }
+      }
+    }
+  }
+  if {[dict size $held_by_bit]} {
+    error "cts: [dict size $held_by_bit] held registers have no state twin"
+  }
+  puts "cts: [$held_gate getName]: held tree mirrored from the state tree, $mirrored registers"
+  incr lanes
 }
-if {[dict size $held_by_bit]} {
-  error "cts: [dict size $held_by_bit] held registers have no state twin"
+if {$lanes != [llength [::clock_gates *.u_held_gate.u_icg]] || $lanes == 0} {
+  error "cts: $lanes state clock gates for [llength [::clock_gates *.u_held_gate.u_icg]] held ones"
 }
-puts "cts: held tree mirrored from the state tree, $twins cells, $mirrored registers"
+puts "cts: $lanes held trees mirrored, $twins cells"
 
 source $::env(PROJECT_FLOW)/scan_reorder.tcl
 
@@ -243,7 +251,8 @@ estimate_parasitics -placement
 # INPUT_BRANCH_LEAD_PS, within 8 ps, at the fast corner, where hold binds.
 # Sign-off holds port registers within 5% of the period of the mean at every
 # corner, and the lead at the slow corner is larger: it must stay under
-# INPUT_BRANCH_SLOW_MAX_PS.
+# INPUT_BRANCH_SLOW_MAX_PS, and the branch is delayed further while it is
+# not.
 proc ::input_branch_lead {} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set names [dict create]
@@ -304,7 +313,7 @@ set slow_max_ps $::env(INPUT_BRANCH_SLOW_MAX_PS)
 for {set step 0} {1} {incr step} {
   lassign [::input_branch_lead] slow fast
   puts [format "cts: input branch ahead of the core_clk mean by %.1f ps slow, %.1f ps fast" $slow $fast]
-  if {$fast <= $lead_ps + 8} {
+  if {$fast <= $lead_ps + 8 && $slow <= $slow_max_ps} {
     break
   }
   if {$step == 12} {

@@ -80,34 +80,6 @@ proc ::port_register_sets {block} {
   return [list $inputs $outputs]
 }
 
-# Whether a register's output reaches a macro pin through buffers alone.
-proc ::feeds_macro {inst} {
-  set stack {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend stack [list [$iterm getNet] 0]
-    }
-  }
-  while {[llength $stack]} {
-    lassign [lindex $stack end] net depth
-    set stack [lrange $stack 0 end-1]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set master [[$load getInst] getMaster]
-      if {[$master isBlock]} {
-        return 1
-      }
-      if {$depth < 4 && ([string match BUF* [$master getName]] || [string match HB* [$master getName]])} {
-        lappend stack [list [[[$load getInst] findITerm Y] getNet] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return 0
-}
-set keep_sram_feeders 0
-
 lassign [::port_register_sets $block] port_inputs port_outputs
 set clock_net [[$block findBTerm core_clk] getNet]
 set ::input_port_registers {}
@@ -117,9 +89,6 @@ dict for {name inst} $port_inputs {
     continue
   }
   if {[[$pin getNet] getId] != [$clock_net getId]} {
-    continue
-  }
-  if {$keep_sram_feeders && [::feeds_macro $inst]} {
     continue
   }
   lappend ::input_port_registers $inst

@@ -81,7 +81,7 @@ VIEW_RUN = VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_fina
            openroad -exit -no_init -no_splash -threads 4 flow/views.tcl
 
 # The run that the manifest names: the make goal and its start.
-VIEW_RUN_NAME := make $(or $(MAKECMDGOALS),all), started $(shell date -u +%Y-%m-%dT%H:%MZ)
+VIEW_RUN_NAME := make $(or $(MAKECMDGOALS),all) VARIANT=$(VARIANT), started $(shell date -u +%Y-%m-%dT%H:%MZ)
 
 .PHONY: views
 views: final

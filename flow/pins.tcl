@@ -7,3 +7,6 @@ write_db $snapshot
 puts [exec $::env(OPENROAD_EXE) -python -exit -no_splash \
   $::env(PROJECT_FLOW)/floorplan.py pins $snapshot $generated 2>@1]
 source $generated
+if {[info exists ::env(LANE_REGIONS)]} {
+  source $::env(PROJECT_FLOW)/lane_regions.tcl
+}
