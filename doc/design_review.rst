@@ -402,3 +402,103 @@ because the RTL checks were gated by the synchronized reset, which starts
 high. Each module's checks now wait until its own reset has acted, and the
 resets and crossing runs pass from three random starts and from all ones
 (``tb/run_reset_starts.sh``), which also shows the old gating failing.
+
+Two-lane derivative review
+--------------------------
+
+The outline, floorplan, clocking, scan and power of the two-lane derivative
+(the specification, Two-lane derivative) were reviewed before its first
+placement by a reviewer who had no part in them and was given the
+specification only. The reviewer worked the cases below with the platform's
+wire RC and Liberty tables, and found three serious and five minor faults.
+The fix column says what the plan took. Where a case is left to the first
+layout, the covering run is named, and its result is given in the
+derivative's run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The specification's only routing result for the staging channel was
+       the overflow of 2,602 at cts3, below y = 25 um. The derivative keeps
+       the 22 um channels and gives all of its 14.8 um of extra width to the
+       gap between the pairs, which needs only 10 um for the AR, AW and B
+       pins.
+     - serious
+     - Not taken. The channel has routed without overflow since the loader's
+       read side was moved above the staging pair (route1) and the mouths
+       were padded (padE), and both carry over. The specification's South
+       band now says so. The channel traffic is the same at two lanes.
+     - Global-route overflow of the derivative's first pass, and its DRC
+       count in the staging channel.
+   * - D2
+     - The 584 message nets, 256 key nets and 64 digest nets cross between
+       the lanes, 904 nets in all, against 355 usable M4 and M6 tracks in a
+       13 um band.
+     - serious
+     - The lanes stand side by side in regions of their own, so the message
+       runs north from the loader to each lane without crossing the other.
+       The band between the loader and the lanes is 21 um.
+     - Global-route congestion map over the band and between the lanes.
+   * - D3
+     - Nothing keeps each lane compact. Interleaved over twice the area, the
+       lanes' theta and rho-pi nets would grow by about 41%.
+     - minor
+     - A region for each lane (flow/lane_regions.tcl).
+     - Layout picture of the placement, and the round-loop slack of each
+       lane at SS.
+   * - D4
+     - The key register's hold into lane 0 at FF. Each picosecond of extra
+       uncommon insertion costs 0.1 ps with 5% OCV, and 10 ps more
+       insertion would take the base's +2.8 ps below zero. Lane 1, further
+       from the key entry, has more wire and is the safer copy.
+     - minor
+     - Left to the first pass, which reports the key register's paths into
+       each lane.
+     - Hold at FF from key_q to each lane's state, in the first pass.
+   * - D5
+     - The plan did not say where the output port registers sit. The
+       reviewer read the 29.7 ps of release 1.0 as the margin to the 30 ps
+       bound.
+     - serious
+     - The plan now says that output port registers stay on the main tree
+       at the mean and both sets are held within 5% of the period. In
+       release 1.0.1 the output registers lay 0.3 ps from the mean.
+     - Port register arrivals (make check-arrivals) and sign-off's port
+       skew.
+   * - D6
+     - The plan named no count for cfg_clk's delay buffers.
+     - minor
+     - The plan now says that the flow sets the count from the derivative's
+       own arrivals.
+     - Clock arrival report at SS and FF.
+   * - D7
+     - The specification gives no power figure for the base, so the drop
+       at twice the lane power cannot be checked. On the reviewer's
+       estimate the derivative draws 1.29 times the base's power, for 1.25%
+       on VDD and 1.40% on VSS.
+     - minor
+     - Judged on the derivative's own workload activity.
+     - Sign-off's power and ir groups.
+   * - D8
+     - The plan put the job controller both in the gap and north of the
+       lanes, left no room at the west edge for the key entry and fence
+       tracker, and gave the lane skew target a stale reason.
+     - minor
+     - One place for the job controller (the gap), a strip of about 20 um
+       at the west edge, and the reason corrected.
+     - Layout picture, and the fence port's worst paths at SS.
+
+The reviewer found these cases closed on paper: the outline (45.0% of a
+36,354 um2 core), area growth through the tree and hold repair (about 51 to
+52% of the core), the pin spreads on each edge, tap rows in the channels and
+the gap, the reserved M7 tracks (3,322 tracks, 1,108 reserved), message and
+key setup over about 231 um (about 224 ps repeated), the other one-cycle
+paths, SRAM load and latency, scan (14 chains of 765 flops and 2 of 764,
+3.8 us a load at 200 MHz) and the throughput goal.

@@ -691,12 +691,17 @@ the M4 pitch.
   next macro, so that taps reach every row. The level banks stand on
   write-back 1 at the east core edge.
 
-The read-staging channel does not route yet. The global route after the tree
-stops with 2,602 overflow at one lane (cts3), all of it below y = 25 um in and
-beside that channel, and none in the write-back channel. About 150 read-data
-pins land under each staging macro, and the global router turns them into
-the channel low on M6, among the macro's own pins and the R register's
-wiring (First clock trees, Congestion).
+At first the read-staging channel did not route. The global route after the
+tree stopped with 2,602 overflow at one lane (cts3), all of it below y = 25 um
+in and beside that channel, and none in the write-back channel. The loader's
+read multiplexer had been placed beside the staging macros' pins, so the
+write-back read bus crossed the south band on M6 over the macros. The flow
+now moves the multiplexer, the cells behind it and the message register
+above the staging pair before legalization, so that both read buses leave
+their channels northward, and the global route has had no overflow since
+(route1). The cells in the 17 um above each channel mouth are padded by a
+site on each side, which took the router's last violations out of the
+mouths (padE).
 
 Loader and lane
 ~~~~~~~~~~~~~~~
@@ -715,8 +720,135 @@ flops landed at x = 101 to 118 um and y = 119 to 140 um, about 100 um from the
 fence pins. The fence port still met setup there with ideal clocks, but the
 tracker has to be brought to the west edge.
 
-A larger LANES needs a new outline. Its lanes would stand side by side above a
-band of about 13 um that carries the message to every lane.
+A larger LANES needs a new outline, which the two-lane derivative has
+(Two-lane derivative).
+
+Two-lane derivative
+-------------------
+
+The controller plans two lanes, one node per 13 cycles or about 65 M nodes/s.
+The derivative ``loddon_itr_2lane`` is the same RTL, sources and testbench
+with LANES = 2, set by the define ``ITR_LANES`` in its design description. It
+has its own outline, floorplan, clock trees and sign-off configuration, and
+the base stays as released.
+
+============================ ======================= =========================
+figure                       base                    two-lane derivative
+============================ ======================= =========================
+LANES                        1                       2
+sign-off configuration       ``loddon_itr``          ``loddon_itr_2lane``
+flow variant                 ``base``                ``2lane``
+die (um)                     197.792 x 164.700       212.576 x 177.120
+core (um)                    195.588 x 160.380       210.384 x 172.800
+cycles per node (workload)   25.2                    12.7
+nodes per second at 0.85 GHz 33.7 M                  67 M
+cells at synthesis           45,658                  63,521
+flops at synthesis           9,026                   12,238
+cell area at synthesis       6,208 um2               8,726 um2
+============================ ======================= =========================
+
+The workload run of the testbench (seed 1) measured 6,464 cycles for 510
+nodes at two lanes, which is 12.7 cycles and 25.3 lane cycles per node.
+Synthesis is the release's, with the define as its only difference.
+
+Outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the base's rule. Cells and macros at synthesis take
+8,726 + 7,629 = 16,355 um2, which at 45% utilization needs a core of
+36,344 um2, or about 208.8 x 174.0 um at 1.2:1. That is wider than the south
+band (195.520 um), so the band does not set the width this time. Of the widths
+0.192 n + 0.032 um, n = 1107 gives the core nearest that area:
+
+============ ============================================
+die          212.576 x 177.120 um (n = 1107), 1.200:1
+core         210.384 x 172.800 um (640 rows), 36,354 um2
+utilization  45.0% at synthesis, cells and macros
+============ ============================================
+
+The core is inset as in the base, by 2.160 um at the south and north edges
+and 1.080 um at the west, with 1.112 um left at the east. The die's width
+keeps the reserved M7 tracks symmetric about its centre, so the block lines up
+with the top level's tracks in R0 and MY.
+
+The derivative's RTL is frozen with the base's RTL at LANES = 2. A change of
+LANES in either configuration needs a new outline and therefore a new RTL
+freeze of that configuration.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the base's data flow and pin plan. The floorplan script
+places the macros and pins from the core outline, so only the outline
+differs.
+
+=============== ===================== ================== =============
+instance        macro                 lower left (um)    orientation
+=============== ===================== ================== =============
+staging 0       ``fakeram7_64x256``   1.080, 2.160       MY
+staging 1       ``fakeram7_64x256``   56.376, 2.160      R0
+write-back 0    ``fakeram7_64x256``   122.918, 2.160     MY
+write-back 1    ``fakeram7_64x256``   178.214, 2.160     R0
+level bank 0    ``fakeram_256x64``    194.744, 49.536    R0
+level bank 1    ``fakeram_256x64``    194.744, 92.112    R0
+=============== ===================== ================== =============
+
+- The gap between the macro pairs grows from 18.5 to 33.3 um (29.0 um of rows
+  inside the halos). It holds the job controller and the AR, AW and B
+  registers, as in the base.
+- The south, west and north pins keep their sides, layers, order and pitch:
+  1,136 south on M5, 558 west on M4 and 145 north on M5. The R pins are
+  centred on the staging channel (x = 45.3 um), the W pins on the
+  write-back channel (x = 167.2 um), and the AR, AW and B pins between the
+  pairs.
+- The loader sits above the heads of the two channels, in the band of about
+  21 um between the macros and the lanes, which also carries the 584-bit
+  message north to both lanes.
+- The two lanes stand side by side across the middle of the core, above the
+  loader, each a compact region with its state, its held copy and its two
+  clock gates. Lane 0 lies to the west, above the staging pair, and lane 1
+  to the east of it, above the gap and write-back 0.
+- The assembler sits east of lane 1 beside the level banks, which stand on
+  write-back 1 at the east core edge. The job controller and the AR, AW and
+  B registers lie in the gap between the pairs, the registers and command
+  receiver north of the lanes, and the fence tracker and key entry in a
+  strip of about 20 um at the west edge beside their pins.
+
+Left to itself, the placer stacked the two lanes over the west half, so that
+the message crossed lane 0 to reach lane 1 (Two-lane placement, trA). Each
+lane therefore has a region of 70 x 90 um for global placement, lane 0 from
+x = 20 um and lane 1 from x = 92 um, both from y = 72 to 162 um
+(``LANE_REGIONS`` in flow/config.mk). A lane's registers and clock gates,
+and every combinational cell whose registers are all that lane's, join its
+region: about 16,800 cells and 2,680 um2, 42% of it. The regions are removed
+after global placement, because detailed placement would keep every other
+cell out of them, the tree and repair buffers among them.
+
+Clocking, scan and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock structure carries over by query, for two lanes:
+
+- core_clk enters through its BUFx12 beside the pin. cfg_clk enters
+  through delay buffers whose count the flow sets from the derivative's own
+  mean arrivals, until cfg_clk is less than 7 ps ahead of core_clk at FF.
+- The input port registers, the key gate and the two staging SRAMs hang on
+  the input branch, delayed until it leads the core_clk mean by about 20 ps
+  at FF. Output port registers stay on the main tree at the mean, and both
+  sets are held within 5% of the period of the mean at every corner.
+- Each lane's state tree is built by the tree builder below its state gate,
+  and its held tree is rebuilt as a mirror of it below the held gate.
+- The key register feeds the state of both lanes at KEY_LOAD. In the base its
+  path into the lane carries the least hold slack (+2.8 ps at FF), because the
+  key register launches from the early branch. Lane 1 lies further from the
+  key entry, so its copy of that path has more wire.
+
+The 12,238 flops make 16 chains of 764 or 765 flops, about 200 more than the
+base's, with one lockup latch where a chain passes from core_clk to cfg_clk.
+The power grid keeps the base's layers and pitches. Two lanes hash twice as
+many nodes per cycle as one, so the lanes' share of the power roughly doubles
+on the workload, over a core 16% larger. The static drop must stay within 2%
+of the supply on each rail, against 0.97% and 1.09% in the base's release run.
 
 Layers and power
 ----------------
@@ -814,7 +946,7 @@ mean arrival of cfg_clk sinks against core_clk sinks  within 30 ps      cfg_clk 
 output port registers against their clock's mean      within 30 ps      every corner
 input port registers against core_clk's mean          ahead, within     every corner; about 18 ps ahead at
                                                       58.8 ps (5%)      FF, where their hold binds
-skew within one lane's gated branch (target)          20 ps at SS       round loop, no slack to give
+skew within one lane's gated branch (target)          20 ps at SS       round loop
 skew across core_clk (target)                         50 ps at SS       paid for in hold buffers
 clock slew at register pins                           60 ps at TT       tree built at SS
 ===================================================== ================= ====================================

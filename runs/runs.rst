@@ -61,6 +61,12 @@ brC     1      detailed                                   0            7 passes,
 brC     1      sign-off    +113.3  0    +2.8              0    15,212  crossings: clocks not yet related
 rel101  1      detailed                                   0            same databases as brC; 29.5 min
 rel101  1      sign-off    +113.3  0    +2.8              0    15,212  release 1.0.1: SIGNOFF PASS
+syn2l   2      synthesis                                       16,355  outline 212.576 x 177.120 um, n = 1107
+trA     2      placed      +185.2  0                           17,168  no regions: lanes stacked west
+trA     2      tree                                            17,955  4,204 hold buffers, both held trees
+trA     2      global      +13.1   0            0              17,955  message across lane 0: 85-100%
+trB     2      placed      +163.9  0                           17,206  lane regions, side by side
+trB     2      global      +68.4   0            0              18,078  lanes apart; kept (2lane_placement)
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the

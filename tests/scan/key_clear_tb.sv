@@ -258,6 +258,8 @@ module key_clear_tb;
   // RESULTS OF ONE CASE
   int judged [GROUPS];
   int set_bits [GROUPS];
+  int lane_judged [4];                  // lane state flops, by lane
+  int lane_set_bits [4];
   int held_mismatches;
   string case_names [3] = '{"reference", "KEY_CLEAR", "core reset"};
   string event_names [3] = '{"B response of a CTRL write without a command", "B response of the KEY_CLEAR write", "end of the core reset"};
@@ -337,6 +339,10 @@ module key_clear_tb;
       judged[group_index] = 0;
       set_bits[group_index] = 0;
     end
+    for (int lane_index = 0; lane_index < 4; lane_index++) begin
+      lane_judged[lane_index] = 0;
+      lane_set_bits[lane_index] = 0;
+    end
     held_mismatches = 0;
 
     for (int step = 0; step < longest; step++) begin
@@ -354,6 +360,11 @@ module key_clear_tb;
               set_bits[group]++;
             if (group == GROUP_HELD && value !== held_expected[index])
               held_mismatches++;
+            if (group == GROUP_STATE) begin
+              lane_judged[lane]++;
+              if (value !== 1'b0)
+                lane_set_bits[lane]++;
+            end
           end
         end
       end
@@ -465,12 +476,20 @@ module key_clear_tb;
     end
 
     // The reference shows that the unload sees key material. Every held-copy
-    // bit must read the held state of the key, and the lane must hold a node.
+    // bit must read the held state of the key, and every lane must hold a node.
     if (case_kind == CASE_REFERENCE) begin
       $display("KEYS case %s: held copy bits differing from the held state of the key %0d",
                case_names[case_kind], held_mismatches);
       if (held_mismatches != 0 || set_bits[GROUP_STATE] == 0 || judged[GROUP_HELD] == 0)
         case_failures++;
+      for (int lane_index = 0; lane_index < 4; lane_index++) begin
+        if (lane_judged[lane_index] != 0) begin
+          $display("KEYS case %s: lane %0d state bits set %0d of %0d", case_names[case_kind], lane_index,
+                   lane_set_bits[lane_index], lane_judged[lane_index]);
+          if (lane_set_bits[lane_index] == 0)
+            case_failures++;
+        end
+      end
     end else if (set_total != 0 || judged[GROUP_STATE] == 0 || judged[GROUP_HELD] == 0) begin
       case_failures++;
     end
