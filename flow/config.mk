@@ -105,4 +105,9 @@ export CORE_AREA = 1.080 2.160 211.464 174.960
 # and the fence tracker and one at the east for the assembler
 # (lane_regions.tcl).
 export LANE_REGIONS = 20.0 72.0 90.0 162.0 92.0 72.0 162.0 162.0
+
+# The key register's clock is set between its sources' and the lanes'
+# (cts_post.tcl): the first pass left 0.7 ps of hold at FF on its copy into
+# lane 0's state.
+export KEY_CLOCK_MIDPOINT = 1
 endif

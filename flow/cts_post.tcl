@@ -328,6 +328,64 @@ if {$fast < $lead_ps - 8 || $slow > $slow_max_ps} {
   error [format "cts: the input branch leads by %.1f ps fast and %.1f ps slow, outside %s +/- 8 and under %s" $fast $slow $lead_ps $slow_max_ps]
 }
 
+# KEY REGISTER CLOCK
+# The key register copies the input port registers that hold the key
+# shares' sum, and each lane's state copies the key register at KEY_LOAD.
+# Under the branch, the key gate's shallow tree clocked the key register
+# 18 ps before the registers that it copies and 49 ps before lane 0's state
+# at FF, so that copy kept 0.7 ps of hold at sign-off (the two-lane
+# derivative's first pass). With KEY_CLOCK_MIDPOINT set, the key gate's
+# clock is delayed until the key register's mean arrival at FF lies within
+# 8 ps of the midpoint between the branch's registers and the lanes' state,
+# so that each copy carries about half of that spread.
+proc ::group_arrivals {patterns} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set sums [dict create]
+  set counts [dict create]
+  dict for {pin corners} $pins {
+    set instance [get_full_name [$pin instance]]
+    foreach {group pattern} $patterns {
+      if {[string match $pattern $instance]} {
+        dict incr counts $group
+        if {![dict exists $sums $group]} {
+          dict set sums $group 0.0
+        }
+        dict set sums $group [expr {[dict get $sums $group] + [dict get $corners fast] * 1e12}]
+      }
+    }
+  }
+  set result [dict create]
+  foreach {group pattern} $patterns {
+    if {![dict exists $sums $group]} {
+      error "cts: no clock arrival at FF for $group ($pattern)"
+    }
+    dict set result $group [expr {[dict get $sums $group] / [dict get $counts $group]}]
+  }
+  return $result
+}
+if {[info exists ::env(KEY_CLOCK_MIDPOINT)] && $::env(KEY_CLOCK_MIDPOINT)} {
+  set key_gate_inst [lindex [::clock_gates *u_key_gate.u_icg] 0]
+  set key_gate [string map {\\ {}} [$key_gate_inst getName]]
+  set patterns {key *.u_hash.key_q* hash_key *.u_job_ctrl.hash_key* state *.u_lane.state_q*}
+  for {set step 0} {1} {incr step} {
+    set arrivals [::group_arrivals $patterns]
+    set midpoint [expr {([dict get $arrivals hash_key] + [dict get $arrivals state]) / 2}]
+    puts [format "cts: key register at %.1f ps at FF, its sources at %.1f, the lanes' state at %.1f" \
+      [dict get $arrivals key] [dict get $arrivals hash_key] [dict get $arrivals state]]
+    if {[dict get $arrivals key] >= $midpoint - 8} {
+      break
+    }
+    if {$step == 6} {
+      error "cts: the key register is still [expr {$midpoint - [dict get $arrivals key]}] ps ahead of its midpoint after $step delay buffers"
+    }
+    set location [$key_gate_inst getLocation]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $key_gate/CLK] \
+      -buffer_name core_clk_key_delay_$step \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    estimate_parasitics -placement
+  }
+}
+
 # CLOCK BALANCE
 # The tree builder balances each clock alone. cfg_clk is delayed at its root
 # until its mean arrival at the fast corner, where hold binds, is less than
