@@ -35,8 +35,10 @@ command receiver, the fence tracker and the two reset synchronizers. SRAMs,
 clock gates and reset synchronizers sit behind wrappers (``itr_sram_64x256``,
 ``itr_sram_256x64``, ``itr_clock_gate``, ``itr_reset_sync``).
 
-The lane count LANES is the only parameter of the top level. It may be 1 to 3
-and is set to 1. The ID register reports it to software and to the testbench.
+The lane count LANES is the only parameter of the top level. It may be 1 to 3.
+Its default is the define ``ITR_LANES``, or 1 where that is not set: the base
+has LANES = 1 and the two-lane derivative sets the define to 2 (Two-lane
+derivative). The ID register reports it to software and to the testbench.
 LANES was chosen from the trial synthesis and placement, as the count that
 brings the placed cells nearest 50,000 once the clock tree and the hold
 buffers are in. The standard cells counted as follows.
@@ -609,8 +611,11 @@ after the tree and hold repair (cts3)  7,646       15,275            48.7%
 
 The placed areas include 3,369 taps and end caps. Utilization starts below
 45% because the south band, not the cell area, sets the width. Each further
-lane adds about 2,500 um2 at synthesis and would need a larger outline, so a
-change of LANES must be made before RTL freeze, when the outline is fixed.
+lane adds about 2,500 um2 at synthesis and needs a larger outline, so a
+change of LANES in a configuration must be made before that
+configuration's RTL freeze, when its outline is fixed. This binds the base
+at LANES = 1; the two-lane derivative has its own outline and freeze
+(Two-lane derivative).
 
 RTL freeze
 ~~~~~~~~~~
