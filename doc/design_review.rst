@@ -495,6 +495,35 @@ derivative's run records.
        at the west edge, and the reason corrected.
      - Layout picture, and the fence port's worst paths at SS.
 
+The first layout's results for each case, from the run records in runs/
+(Two-lane placement for the trials trA and trB, and Two-lane derivative:
+first full pass for pass1):
+
+- D1: the global route had no overflow in trB and pass1, and the router
+  ended with no violation; DRC passed.
+- D2: without regions (trA) the middle of lane 0 ran at 85 to 100% at
+  global route, where the message crosses it. With the regions (trB) the
+  lanes ran at 50 to 75%, and the busiest place outside the macros was the
+  column between the lanes' lower corners.
+- D3: the lanes stand apart in their regions; in pass1 lane 0's round loop
+  kept +511.0 ps and lane 1's +531.5 ps at SS, with no exception.
+- D4: pass1 held at +0.7 ps at FF on key_q into lane 0's state, the worst
+  hold path of the block; lane 1's copy kept more. The key register's clock
+  is now set between its sources and the lanes (pass2).
+- D5: in pass1 the input port registers led the core_clk mean by 38.4 ps at
+  SS and the earliest by 54.2 ps (limit 58.8 ps); the output port registers
+  lay 12.1 ps behind it at SS and 8.6 ps at FF. Sign-off's port skew passed.
+- D6: cfg_clk's mean lay 10.9 ps before core_clk's at SS and 10.2 ps at FF
+  (limit 30 ps).
+- D7: pass1 drew 60.2 mW on the workload at TT, and the static drop was
+  1.00% on VDD and 1.33% on VSS (limit 2%).
+- D8: the key entry's registers (hash_key) lie at the west edge, the
+  middle 80% at x = 4 to 8 um. The fence tracker's registers do not: as in
+  the base they lie in the north band (the middle 80% at x = 64 to 163 um,
+  y = 142 to 170 um), 60 to 160 um from their pins. The fence port still
+  kept at least 60.7 ps of hold at FF and met setup, so the tracker stays
+  where the placer put it; bringing it to the west edge is open.
+
 The reviewer found these cases closed on paper: the outline (45.0% of a
 36,354 um2 core), area growth through the tree and hold repair (about 51 to
 52% of the core), the pin spreads on each edge, tap rows in the channels and

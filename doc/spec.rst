@@ -750,10 +750,16 @@ nodes per second at 0.85 GHz 33.7 M                  67 M
 cells at synthesis           45,658                  63,521
 flops at synthesis           9,026                   12,238
 cell area at synthesis       6,208 um2               8,726 um2
+placed cells, final          50,692                  68,991
+hold buffers, final          4,014                   4,935
+power on the workload, TT    53.1 mW                 60.2 mW
 ============================ ======================= =========================
 
 The workload run of the testbench (seed 1) measured 6,464 cycles for 510
 nodes at two lanes, which is 12.7 cycles and 25.3 lane cycles per node.
+The final figures are those of release 1.0.1 for the base and of the
+derivative's first full pass (pass1, runs/ "Two-lane derivative: first full
+pass"); figures across the SRAMs are estimates.
 Synthesis is the release's, with the define as its only difference.
 
 Outline and RTL freeze

@@ -67,6 +67,10 @@ trA     2      tree                                            17,955  4,204 hol
 trA     2      global      +13.1   0            0              17,955  message across lane 0: 85-100%
 trB     2      placed      +163.9  0                           17,206  lane regions, side by side
 trB     2      global      +68.4   0            0              18,078  lanes apart; kept (2lane_placement)
+pass1   2      detailed                                   0            7 passes, 38.8 min, 29.2 GB
+pass1   2      sign-off    +102.3  0    +0.7              0    18,101  key_q into lane 0; slew at FF; bench
+trC     2      tree                                                    key register clock to the midpoint
+pass2   2      detailed                                                killed at 20 min (out of memory)
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -128,3 +132,10 @@ trB     2      global      +68.4   0            0              18,078  lanes apa
   ``scripts/layout_png.py``) is the rel101 run's final database, and
   ``placement.png`` is place4: flops coloured by unit, other cells grey,
   SRAMs dark, pins red.
+- ``trA``, ``trB`` and ``trC`` are the two-lane derivative's trials, and
+  ``pass1`` and ``pass2`` its first full passes (2lane_placement.rst,
+  2lane_first_pass.rst). Their sign-off areas are cells and macros at
+  the final database. ``layout_2lane.png`` is pass1's final database,
+  ``placement_2lane.png`` and ``placement_2lane_stacked.png`` the
+  placements of trB and trA, and ``congestion_2lane_grt.png`` and
+  ``congestion_2lane_stacked_grt.png`` their global-route congestion.

@@ -21,6 +21,12 @@ Commits after 7ccaa52 change only records and documents. The RTL is frozen
 (see "RTL freeze"). The block is flat, so sign-off's timing is the flat
 timing.
 
+A two-lane derivative, `loddon_itr_2lane`, is built from the same
+repository as a second configuration. It has reached its first full pass
+to GDS and is not released (see "Two-lane derivative"). The base builds
+as released: its rebuild after the derivative's changes gives the same
+stage databases and final netlist as release 1.0.1.
+
 ## Releases
 
 | release | commit | what changed in the layout | make signoff run | setup, SS | hold, FF | placed cells | hold buffers | power |
@@ -72,7 +78,8 @@ measured 12,908 cycles for 512 nodes, 25.2 cycles per node, which is
 33.7 M nodes/s at 0.85 GHz for one instance (the specification, "Throughput
 figure").
 
-LANES, the only parameter of the top level, is 1. It was chosen from trial
+LANES, the only parameter of the top level, is 1 in the released base (the
+two-lane derivative sets it to 2 by a define; see "Two-lane derivative"). It was chosen from trial
 synthesis and placement as the count that brings the placed cells nearest
 the planned 50,000 once the clock tree and hold buffers are in:
 
@@ -85,6 +92,62 @@ the planned 50,000 once the clock tree and hold buffers are in:
 Two lanes would halve the cycles per node but add about 24,000 cells
 (the specification, "Units"). The make signoff run of 7ccaa52 has 45,652
 cells after synthesis and 50,692 placed.
+
+## Two-lane derivative
+
+`loddon_itr_2lane` is the same RTL with LANES = 2, one node per 13 cycles
+(the specification, "Two-lane derivative"). Its design description
+(designs/loddon_itr_2lane.json) sets the define ITR_LANES; its sign-off
+configuration (signoff/loddon_itr_2lane.toml) judges flow variant `2lane`
+against its locked limits and shares the rest with the base
+(signoff/loddon_itr_common.toml). `make signoff-2lane` rebuilds it to GDS
+and views and runs `signoff` and the own checks on it. It has reached its
+first full pass and is not signed off; its closure and release follow
+once its outline is locked.
+
+| figure | value | run |
+|---|---|---|
+| outline | 212.576 x 177.120 um (n = 1107), 45.0% at synthesis | floorplan.py size on the LANES = 2 netlist |
+| cells | 63,515 synthesized; 68,991 placed after the trees and repair, 4,935 of them hold buffers | pass1 (runs/2lane_first_pass.rst) |
+| utilization | 45.0% at synthesis, 50.1% final | pass1 |
+| setup | +102.3 ps at SS (m_axi_wready into m_axi_wlast) | pass1, sign-off |
+| hold | +0.7 ps at FF (key_q[145] into lane 0's state_q[185]), +18.0 ps at SS | pass1, sign-off |
+| round loops | +511.0 ps (lane 0) and +531.5 ps (lane 1) at SS, no exception | pass1, make checks |
+| throughput | 12.675 cycles per node (6,464 cycles for 510 nodes), 25.3 lane cycles per node, 67 M nodes/s | pass1, sign-off bench |
+| power, static drop | 60.2 mW on the workload at TT; 1.00% VDD, 1.33% VSS | pass1, sign-off |
+| routing | 0 overflow; router violations 14,866, 2,256, 1,343, 151, 39, 11, 0 in 38.8 min (29.2 GB); 0 DRC | pass1 |
+| sign-off | SIGNOFF FAIL: 22 groups pass, every timing, layout, DRC, LVS and equivalence item among them; the misses are below | pass1 |
+| own checks | all pass: reserved tracks, round loops, clocks, Vt, scan shift through 16 chains of 764 or 765 flops, key material in both lanes and both held copies, port hold, port arrivals, hold groups, floorplan | pass1 |
+
+Open, with reasons (the pending rows in tb/pending and signoff/pending):
+
+- The bench's crossing run stops at its watchdog at two lanes: the locked
+  bench halves its limit to 300,000 core cycles when it reads LANES = 2,
+  and the crossing test's reset sweeps do not shorten with the lane count.
+  A copy with the one-lane limit passed at LANES = 2 (4,896 checks, 0
+  failures, 439,994 core cycles). Coverage and mutants therefore cannot
+  run, and gate simulation fails that run on both netlists.
+- Slew at FF: 8 pins up to 325.8 ps against 320 ps, on one 40-load select
+  net in lane 1 driven by a BUFx10 (pass1).
+- Record: the derivative's figures are not yet in runs/signoff.csv.
+- Hold at FF was +0.7 ps in pass1, on the key register's copy into lane 0:
+  the key gate's shallow tree under the input branch clocked the key
+  register 49 ps before lane 0's state. The flow now delays the key gate's
+  clock to the midpoint between the key register's sources and the lanes
+  (KEY_CLOCK_MIDPOINT, derivative only); in trial trC one delay buffer set the key register between them at the tree stage, and its layout has not been taken through routing and sign-off yet.
+- The fence tracker lies in the north band, 60 to 160 um from its pins on
+  the west edge, as in the base; the fence port meets its budget there.
+- The lane regions and the band under them were set once from the review's
+  figures and not tuned; the input branch's delay step (about 14 ps at FF)
+  is coarse at two lanes.
+- The four-state simulation (tb/run_xcheck.sh, locked) runs at the RTL's
+  default, LANES = 1, only.
+- The key check's new per-lane condition in its reference case has not
+  been seen failing on a bad input of its own; the check as a whole fails
+  on the disabled KEY_CLEAR (make check-bad-keys).
+- CI, with both configurations' flows side by side, took 21.3 min
+  (1,280 s) on a machine that was also running a detailed route and a
+  sign-off run; on its own it was not timed.
 
 ## Sign-off scope, hand-off and open items
 
@@ -123,11 +186,6 @@ cells after synthesis and 50,692 placed.
     their port margins are wider than the flat sign-off figures
     (doc/integration.rst, "Port timing of the hand-off models").
   - The ECO stage only swaps cells of the same footprint.
-  - flow/cts_pre.tcl keeps a switch from a trial, off (`keep_sram_feeders`,
-    which would keep input port registers that drive an SRAM through
-    buffers off the branch); the trial found none, since those registers
-    drive their SRAMs through inverters, and the switch does not change
-    the build.
   - The bands above the left channel and the middle gap still hold
     57.5% and 42.1% cell area after global placement against 29.0% for the
     core (runs/mouth_density.txt); the router does not stall there.
@@ -140,6 +198,13 @@ The RTL is frozen with LANES = 1. The outline for the frozen RTL is
 so the die is the narrowest of that form that does, at 44.1%
 (the specification, "RTL freeze"). From here on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+
+The derivative's RTL is the same RTL, frozen with it, at LANES = 2 (the
+define ITR_LANES of designs/loddon_itr_2lane.json, read by the top's
+parameter default). Its outline is 212.576 x 177.120 um (width
+0.192 x 1107 + 0.032 um), 45.0% at synthesis (the specification, "Two-lane
+derivative"). A change of LANES in either configuration needs a new
+outline and a new freeze of that configuration.
 
 ## Tools
 
@@ -154,14 +219,16 @@ Python 3 with pytest and pycryptodome (tests/requirements.txt), and rumur
 | command | what it does |
 |---|---|
 | `.ci/run` | installs the packages and runs the test command below |
-| `make ci` | test command: reference model tests, bench, coverage and mutants through sign-off, four-state check, flow through placement, early sign-off on the placed database, floorplan and scan checks; ends with `N passed, N failed` |
+| `make ci` | test command: reference model tests, the base's bench, coverage and mutants through sign-off, the derivative's lock, design and bench groups, four-state check, and for both configurations side by side the flow through placement, early sign-off on the placed database and the floorplan and scan checks; ends with `N passed, N failed` |
 | `make model` | Murphi fence models with their fault variants (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in build/flow (the ECO stage runs before fill); a stage reruns only when the content of what it reads changed (flow/stamp.py) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty at SS, TT and FF (each in its own session), netlist, SPEF, the SDC of each mode, the reserved-track, round-loop and port-model reports, and MANIFEST.txt naming the run and commit |
 | `make signoff` | the whole rebuild from RTL to GDS and views, the `signoff` command and the own checks; about 2 hours on 8 threads, 24 GB |
+| `make signoff-2lane` | the same for the two-lane derivative (`make signoff VARIANT=2lane`), in its own results, views (build/views_2lane) and checks (build/checks_2lane) folders; about 2 hours on 8 threads, 30 GB |
+| `make ... VARIANT=2lane` | any flow, view, check or excerpt target on the derivative |
 | `make checks` | own checks on the final database: reserved tracks (layout and LEF), round-loop slack, clock arrivals and slew, Vt share, scan shift, key material after KEY_CLEAR and core reset, input port hold slack, hold buffers by the paths they serve, port registers' clock arrival against the mean (with and without port drivers), utilization and floorplan |
 | `make check-bad-inputs` | feeds each own check an input that it must reject |
-| `make bench` | `signoff run signoff/loddon_itr.toml --only lock,design,bench` |
+| `make bench` | `signoff run signoff/loddon_itr.toml --only lock,design,bench` (with VARIANT=2lane, the derivative's configuration) |
 | `tb/run_reset_starts.sh` | the resets and crossing runs from three random starts and from all ones, and the failing inputs of the bench's newer checks |
 | `make excerpts` | worst setup path of each path group at SS and hold path at FF in both modes, and the global-route congestion picture, from the final database, in build/excerpts |
 
@@ -172,6 +239,7 @@ Make `build/` a link to a folder outside the checkout if the disk is small.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
+| designs/ | the derivative's design description (design.json with ITR_LANES = 2) |
 | sim/ | simulation models of the two SRAM macros and the clock-gate cell |
 | tb/ | top-level testbench and the four-state check |
 | model/ | Python reference model and the Murphi fence models |
@@ -179,6 +247,6 @@ Make `build/` a link to a folder outside the checkout if the disk is small.
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | ORFS configuration and Tcl and Python hooks by stage |
 | scripts/ | CI driver and the project's own checks |
-| signoff/ | sign-off configuration and locked limits (a pending list when a miss stands) |
-| doc/ | specification, interface, integration notes, plan review, fence models |
-| runs/ | run records and the layout picture |
+| signoff/ | sign-off configurations of the base and the derivative, what they share, the locked limits, and the pending list |
+| doc/ | specification, interface, integration notes, plan and floorplan reviews, fence models |
+| runs/ | run records and the layout pictures |
