@@ -71,6 +71,7 @@ pass1   2      detailed                                   0            7 passes,
 pass1   2      sign-off    +102.3  0    +0.7              0    18,101  key_q into lane 0; slew at FF; bench
 trC     2      tree                                                    key register clock to the midpoint
 pass2   2      detailed                                                killed at 20 min (out of memory)
+rebH    1      sign-off    +113.3  0    +2.8              0    15,212  base rebuilt: same SHA-1 as rel101
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -132,6 +133,8 @@ pass2   2      detailed                                                killed at
   ``scripts/layout_png.py``) is the rel101 run's final database, and
   ``placement.png`` is place4: flops coloured by unit, other cells grey,
   SRAMs dark, pins red.
+- ``rebH`` is the make signoff run of a9fd7d7, the base rebuilt after the
+  two-lane changes (make_signoff_a9fd7d7.rst).
 - ``trA``, ``trB`` and ``trC`` are the two-lane derivative's trials, and
   ``pass1`` and ``pass2`` its first full passes (2lane_placement.rst,
   2lane_first_pass.rst). Their sign-off areas are cells and macros at
