@@ -25,7 +25,8 @@ A two-lane derivative, `loddon_itr_2lane`, is built from the same
 repository as a second configuration. It has reached its first full pass
 to GDS and is not released (see "Two-lane derivative"). The base builds
 as released: its rebuild after the derivative's changes gives the same
-stage databases and final netlist as release 1.0.1.
+stage databases and final netlist as release 1.0.1
+(runs/make_signoff_a9fd7d7.rst).
 
 ## Releases
 
@@ -119,7 +120,7 @@ once its outline is locked.
 | sign-off | SIGNOFF FAIL: 22 groups pass, every timing, layout, DRC, LVS and equivalence item among them; the misses are below | pass1 |
 | own checks | all pass: reserved tracks, round loops, clocks, Vt, scan shift through 16 chains of 764 or 765 flops, key material in both lanes and both held copies, port hold, port arrivals, hold groups, floorplan | pass1 |
 
-Open, with reasons (the pending rows in tb/pending and signoff/pending):
+Open, with reasons (the pending rows in tb/pending, the one list of open items):
 
 - The bench's crossing run stops at its watchdog at two lanes: the locked
   bench halves its limit to 300,000 core cycles when it reads LANES = 2,
@@ -241,12 +242,12 @@ Make `build/` a link to a folder outside the checkout if the disk is small.
 | rtl/ | SystemVerilog, one module per file |
 | designs/ | the derivative's design description (design.json with ITR_LANES = 2) |
 | sim/ | simulation models of the two SRAM macros and the clock-gate cell |
-| tb/ | top-level testbench and the four-state check |
+| tb/ | top-level testbench, the four-state check, and the list of open items (tb/pending) |
 | model/ | Python reference model and the Murphi fence models |
 | tests/ | model tests, unit benches, generated cases, scan shift bench |
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | ORFS configuration and Tcl and Python hooks by stage |
 | scripts/ | CI driver and the project's own checks |
-| signoff/ | sign-off configurations of the base and the derivative, what they share, the locked limits, and the pending list |
+| signoff/ | sign-off configurations of the base and the derivative, what they share, and the locked limits |
 | doc/ | specification, interface, integration notes, plan and floorplan reviews, fence models |
 | runs/ | run records and the layout pictures |
