@@ -508,8 +508,9 @@ first full pass for pass1):
 - D3: the lanes stand apart in their regions; in pass1 lane 0's round loop
   kept +511.0 ps and lane 1's +531.5 ps at SS, with no exception.
 - D4: pass1 held at +0.7 ps at FF on key_q into lane 0's state, the worst
-  hold path of the block; lane 1's copy kept more. The key register's clock
-  is now set between its sources and the lanes (pass2).
+  hold path of the block; lane 1's copy kept more. With the key register's
+  clock set between its sources and the lanes, pass2 kept +5.9 ps on that
+  copy, and the block's worst hold at FF was +5.0 ps, on a scan link.
 - D5: in pass1 the input port registers led the core_clk mean by 38.4 ps at
   SS and the earliest by 54.2 ps (limit 58.8 ps); the output port registers
   lay 12.1 ps behind it at SS and 8.6 ps at FF. Sign-off's port skew passed.

@@ -750,16 +750,16 @@ nodes per second at 0.85 GHz 33.7 M                  67 M
 cells at synthesis           45,658                  63,521
 flops at synthesis           9,026                   12,238
 cell area at synthesis       6,208 um2               8,726 um2
-placed cells, final          50,692                  68,991
-hold buffers, final          4,014                   4,935
+placed cells, final          50,692                  69,113
+hold buffers, final          4,014                   5,057
 power on the workload, TT    53.1 mW                 60.2 mW
 ============================ ======================= =========================
 
 The workload run of the testbench (seed 1) measured 6,464 cycles for 510
 nodes at two lanes, which is 12.7 cycles and 25.3 lane cycles per node.
 The final figures are those of release 1.0.1 for the base and of the
-derivative's first full pass (pass1, runs/ "Two-lane derivative: first full
-pass"); figures across the SRAMs are estimates.
+derivative's pass2 (runs/ "Two-lane derivative: first full pass"); figures
+across the SRAMs are estimates.
 Synthesis is the release's, with the define as its only difference.
 
 Outline and RTL freeze
@@ -852,7 +852,11 @@ The clock structure carries over by query, for two lanes:
 - The key register feeds the state of both lanes at KEY_LOAD. In the base its
   path into the lane carries the least hold slack (+2.8 ps at FF), because the
   key register launches from the early branch. Lane 1 lies further from the
-  key entry, so its copy of that path has more wire.
+  key entry, so its copy of that path has more wire. In the derivative the
+  key gate's own tree clocked the key register 49 ps before lane 0's state
+  at FF (pass1), so its clock is delayed until the key register lies
+  within 8 ps of the midpoint between its sources (the registers of the
+  key shares' sum) and the lanes' state at FF.
 
 The 12,238 flops make 16 chains of 764 or 765 flops, about 200 more than the
 base's, with one lockup latch where a chain passes from core_clk to cfg_clk.

@@ -1,7 +1,8 @@
 Two-lane derivative: first full pass
 ====================================
 
-``make signoff-2lane`` took the derivative to GDS and its views and ran ``signoff run signoff/loddon_itr_2lane.toml`` in both modes at SS,
+Two runs of ``make signoff-2lane`` took the derivative to GDS and its views
+and ran ``signoff run signoff/loddon_itr_2lane.toml`` in both modes at SS,
 TT and FF, with the own checks and the four-state simulation. Each ran from
 a clean clone at eight threads, with an empty HOME. Their stages up to the
 tree were taken from the trial runs whose inputs equal the commit's
@@ -9,27 +10,28 @@ tree were taken from the trial runs whose inputs equal the commit's
 count: pass1 took synthesis to the tree from trB, pass2 took synthesis to
 placement from pass1 and the tree from trC.
 
-============================== =======================
-figure                         pass1 (28408a3)
-============================== =======================
-sign-off verdict               FAIL (22 groups pass)
-setup WNS at SS                +102.3 ps
-hold WNS (FF)                  +0.7 ps
-hold WNS at SS                 +18.0 ps
-cells after synthesis          63,515
-placed cells                   68,991
-hold buffers                   4,935
-cell area                      10,472 um2
-utilization, final             50.1%
-round loop, lane 0 / lane 1    +511.0 / +531.5 ps
-cycles per node (workload)     12.675
-power on the workload, TT      60.2 mW
-static drop VDD / VSS          1.00% / 1.33%
-router violations by pass      14,866, 2,256, 1,343,
-                               151, 39, 11, 0
-detailed route                 38.8 min, 29.2 GB
-run from the tree on           97.2 min
-============================== =======================
+============================== ======================= =======================
+figure                         pass1 (28408a3)         pass2 (2ff292a)
+============================== ======================= =======================
+sign-off verdict               FAIL (22 groups pass)   FAIL (22 groups pass)
+setup WNS at SS                +102.3 ps               +84.9 ps
+hold WNS (FF)                  +0.7 ps                 +5.0 ps
+hold WNS at SS                 +18.0 ps                +23.1 ps
+key_q into the lanes, FF       +0.7 ps (lane 0)        +5.9 ps (lane 0)
+cells after synthesis          63,515                  63,515
+placed cells                   68,991                  69,113
+hold buffers                   4,935                   5,057
+cell area                      10,472 um2              10,485 um2
+utilization, final             50.1%                   50.1%
+round loop, lane 0 / lane 1    +511.0 / +531.5 ps      +502.9 / +511.8 ps
+cycles per node (workload)     12.675                  12.675
+power on the workload, TT      60.2 mW                 60.2 mW
+static drop VDD / VSS          1.00% / 1.33%           1.00% / 1.31%
+slew over 320 ps at FF         8 pins, 325.8 ps        11 pins, 329.1 ps
+router violations by pass      14,866, 2,256, 1,343,   14,911, 2,217, 1,299,
+                               151, 39, 11, 0          80, 20, 7, 7, 0
+detailed route                 38.8 min, 29.2 GB       44.6 min, 30.1 GB
+============================== ======================= =======================
 
 Setup and hold are sign-off's figures on its extracted parasitics; the
 other figures are sign-off's and the own checks' on the final database.
@@ -120,8 +122,47 @@ final report       4.3 min  3.0 GB
 pass2
 -----
 
-pass2 (2ff292a) took the layout with the key register's clock set between
-its sources and the lanes through global route; its first detailed route
-was ended by the kernel at 20 minutes (signal 9, out of memory) while a CI
-run and the base's rebuild ran beside it, and its figures are not in this
-record.
+pass2 (2ff292a) is pass1's synthesis, floorplan and placement with the key
+register's clock set between its sources and the lanes, taken from trial
+trC's tree through routing and sign-off. Its first detailed route was ended
+by the kernel 20 minutes in (signal 9, out of memory), while a CI run and
+the base's sign-off ran beside it. It was resumed from its saved global
+route with the flow's own route step, the route stamp was then taken as
+made from the present inputs, and ``make signoff-2lane`` went on from
+there. The router needed eight passes (44.6 min, with a CI run beside it
+for 17 of them).
+
+The key register's copy into lane 0 now keeps +5.9 ps at FF (from +0.7),
+and the copy from hash_key into it +21.0 ps, which the tree's repair paid
+for in 122 more hold buffers (5,057 in all, 217 of them on paths that fall
+in no other group). The block's worst hold at FF is +5.0 ps, on a scan link
+from ``u_parent_addr.base_q[33]`` into ``u_parent_addr.valid``, and at SS
++23.1 ps. Setup at SS fell to +84.9 ps, on the same input path as in pass1
+(m_axi_wready into m_axi_wlast, through hold buffers that the tree's repair
+placed differently). The misses are those of pass1, and the slew at FF grew
+to 11 pins on the same select net (worst 329.1 ps). The clone ran at
+2ff292a, before the rows for slew and record were added to tb/pending, so
+its verdict lists them as failures; with the present list they are open.
+
+The own checks ran on pass2's final database (``make checks
+VARIANT=2lane``, beside the sign-off run) and all passed: round loops
++502.9 and +511.8 ps, hold buffers by group below, scan shift through the
+16 chains with 0 mismatches, no key material after KEY_CLEAR or a core
+reset, port hold at least 37.4 ps in func at FF, input port registers 39.2
+ps ahead of the mean at SS and 16.6 ps at FF, core_clk skew 137.8 ps at SS.
+
+======================= =======
+hold buffers, pass2     buffers
+======================= =======
+scan links              1,293
+input ports             1,650
+lane state and held     781
+SRAM inputs             612
+cfg and core copies     504
+other                   217
+all                     5,057
+======================= =======
+
+runs/layout_2lane.png is pass2's final database, and
+runs/timing_paths_2lane.txt holds its worst paths by group, mode and
+corner.

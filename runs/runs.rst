@@ -71,6 +71,8 @@ pass1   2      detailed                                   0            7 passes,
 pass1   2      sign-off    +102.3  0    +0.7              0    18,101  key_q into lane 0; slew at FF; bench
 trC     2      tree                                                    key register clock to the midpoint
 pass2   2      detailed                                                killed at 20 min (out of memory)
+pass2   2      detailed                                   0            resumed: 8 passes, 44.6 min, 30.1 GB
+pass2   2      sign-off    +84.9   0    +5.0              0    18,114  key_q into lane 0 now +5.9 ps
 rebH    1      sign-off    +113.3  0    +2.8              0    15,212  base rebuilt: same SHA-1 as rel101
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
@@ -138,7 +140,8 @@ rebH    1      sign-off    +113.3  0    +2.8              0    15,212  base rebu
 - ``trA``, ``trB`` and ``trC`` are the two-lane derivative's trials, and
   ``pass1`` and ``pass2`` its first full passes (2lane_placement.rst,
   2lane_first_pass.rst). Their sign-off areas are cells and macros at
-  the final database. ``layout_2lane.png`` is pass1's final database,
+  the final database. ``layout_2lane.png`` is pass2's final database and
+  ``congestion_2lane.png`` its global-route congestion,
   ``placement_2lane.png`` and ``placement_2lane_stacked.png`` the
   placements of trB and trA, and ``congestion_2lane_grt.png`` and
   ``congestion_2lane_stacked_grt.png`` their global-route congestion.

@@ -104,21 +104,23 @@ against its locked limits and shares the rest with the base
 (signoff/loddon_itr_common.toml). `make signoff-2lane` rebuilds it to GDS
 and views and runs `signoff` and the own checks on it. It has reached its
 first full pass and is not signed off; its closure and release follow
-once its outline is locked.
+once its outline is locked. pass1 is `make signoff-2lane` of 28408a3, and
+pass2 that of 2ff292a, whose detailed route was resumed from its saved
+global route after the kernel ended it for memory (runs/2lane_first_pass.rst).
 
 | figure | value | run |
 |---|---|---|
 | outline | 212.576 x 177.120 um (n = 1107), 45.0% at synthesis | floorplan.py size on the LANES = 2 netlist |
-| cells | 63,515 synthesized; 68,991 placed after the trees and repair, 4,935 of them hold buffers | pass1 (runs/2lane_first_pass.rst) |
-| utilization | 45.0% at synthesis, 50.1% final | pass1 |
-| setup | +102.3 ps at SS (m_axi_wready into m_axi_wlast) | pass1, sign-off |
-| hold | +0.7 ps at FF (key_q[145] into lane 0's state_q[185]), +18.0 ps at SS | pass1, sign-off |
-| round loops | +511.0 ps (lane 0) and +531.5 ps (lane 1) at SS, no exception | pass1, make checks |
-| throughput | 12.675 cycles per node (6,464 cycles for 510 nodes), 25.3 lane cycles per node, 67 M nodes/s | pass1, sign-off bench |
-| power, static drop | 60.2 mW on the workload at TT; 1.00% VDD, 1.33% VSS | pass1, sign-off |
-| routing | 0 overflow; router violations 14,866, 2,256, 1,343, 151, 39, 11, 0 in 38.8 min (29.2 GB); 0 DRC | pass1 |
-| sign-off | SIGNOFF FAIL: 22 groups pass, every timing, layout, DRC, LVS and equivalence item among them; the misses are below | pass1 |
-| own checks | all pass: reserved tracks, round loops, clocks, Vt, scan shift through 16 chains of 764 or 765 flops, key material in both lanes and both held copies, port hold, port arrivals, hold groups, floorplan | pass1 |
+| cells | 63,515 synthesized; 69,113 placed after the trees and repair, 5,057 of them hold buffers | pass2 (runs/2lane_first_pass.rst) |
+| utilization | 45.0% at synthesis, 50.1% final | pass2 |
+| setup | +84.9 ps at SS (m_axi_wready into m_axi_wlast, an input port path); +102.3 ps in pass1 | pass2, sign-off |
+| hold | +5.0 ps at FF (a scan link into u_parent_addr.valid), +23.1 ps at SS; the key register into lane 0 +5.9 ps at FF, +0.7 ps in pass1 | pass2, sign-off |
+| round loops | +502.9 ps (lane 0) and +511.8 ps (lane 1) at SS, no exception | pass2, make checks |
+| throughput | 12.675 cycles per node (6,464 cycles for 510 nodes), 25.3 lane cycles per node, 67 M nodes/s | sign-off bench (pass1 and pass2) |
+| power, static drop | 60.2 mW on the workload at TT; 1.00% VDD, 1.31% VSS | pass2, sign-off |
+| routing | 0 overflow; router violations 14,911, 2,217, 1,299, 80, 20, 7, 7, 0 in 44.6 min (30.1 GB); 0 DRC | pass2 |
+| sign-off | SIGNOFF FAIL: 22 groups pass, every timing, layout, DRC, LVS and equivalence item among them; the misses are below | pass1 and pass2 |
+| own checks | all pass: reserved tracks, round loops, clocks, Vt, scan shift through 16 chains of 764 or 765 flops, key material in both lanes and both held copies, port hold, port arrivals, hold groups, floorplan | pass1 and pass2 |
 
 Open, with reasons (the pending rows in tb/pending, the one list of open items):
 
@@ -128,14 +130,17 @@ Open, with reasons (the pending rows in tb/pending, the one list of open items):
   A copy with the one-lane limit passed at LANES = 2 (4,896 checks, 0
   failures, 439,994 core cycles). Coverage and mutants therefore cannot
   run, and gate simulation fails that run on both netlists.
-- Slew at FF: 8 pins up to 325.8 ps against 320 ps, on one 40-load select
-  net in lane 1 driven by a BUFx10 (pass1).
+- Slew at FF: 11 pins up to 329.1 ps against 320 ps, on one 40-load
+  select net in lane 1 driven by a BUFx10 (pass2; 8 pins, 325.8 ps in
+  pass1).
 - Record: the derivative's figures are not yet in runs/signoff.csv.
 - Hold at FF was +0.7 ps in pass1, on the key register's copy into lane 0:
   the key gate's shallow tree under the input branch clocked the key
   register 49 ps before lane 0's state. The flow now delays the key gate's
   clock to the midpoint between the key register's sources and the lanes
-  (KEY_CLOCK_MIDPOINT, derivative only); in trial trC one delay buffer set the key register between them at the tree stage, and its layout has not been taken through routing and sign-off yet.
+  (KEY_CLOCK_MIDPOINT, derivative only). In pass2 that copy keeps +5.9 ps
+  and the block's worst hold at FF is +5.0 ps, on a scan link; hold stays
+  thin at FF.
 - The fence tracker lies in the north band, 60 to 160 um from its pins on
   the west edge, as in the base; the fence port meets its budget there.
 - The lane regions and the band under them were set once from the review's
@@ -146,9 +151,10 @@ Open, with reasons (the pending rows in tb/pending, the one list of open items):
 - The key check's new per-lane condition in its reference case has not
   been seen failing on a bad input of its own; the check as a whole fails
   on the disabled KEY_CLEAR (make check-bad-keys).
-- CI, with both configurations' flows side by side, took 21.3 min
-  (1,280 s) on a machine that was also running a detailed route and a
-  sign-off run; on its own it was not timed.
+- CI runs both configurations' flows side by side. On abf6f93 it passed
+  (10 of 10 steps) in 16.7 min (999 s) with a detailed route of the
+  derivative running beside it at eight threads; on an idle machine it
+  was not timed.
 
 ## Sign-off scope, hand-off and open items
 
