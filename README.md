@@ -151,10 +151,9 @@ Open, with reasons (the pending rows in tb/pending, the one list of open items):
 - The key check's new per-lane condition in its reference case has not
   been seen failing on a bad input of its own; the check as a whole fails
   on the disabled KEY_CLEAR (make check-bad-keys).
-- CI runs both configurations' flows side by side. On abf6f93 it passed
-  (10 of 10 steps) in 16.7 min (999 s) with a detailed route of the
-  derivative running beside it at eight threads; on an idle machine it
-  was not timed.
+- CI runs both configurations' flows side by side and took 13.4 min
+  (801 s, 10 of 10 steps passed) on de3d75e with nothing else running,
+  against 11.8 min for the base alone at release 1.0.1.
 
 ## Sign-off scope, hand-off and open items
 
