@@ -136,8 +136,20 @@ check-bad-scan:
 	@echo "check-bad-scan: the closed clock gate failed the shift simulation, as it must"
 
 # The KEY_CLEAR command register with its D input tied low, so that the clear
-# never reaches the lanes, the held copies or the key register, and one lane
-# more than the design has
+# never reaches the lanes, the held copies or the key register.
+#
+# The last lane's state clock gate ANDed with key_busy. The key load still
+# builds the lane's held copy, and the lane then keeps the zeros that it loads
+# in the key load's last cycle, so that it holds no node when the reference
+# case cuts the job. Tying its state flops instead would empty the held copy
+# too, because the key load builds it in the state. Only the reference case's
+# check that every lane holds a node may fail here. At one lane this lane is
+# every lane, and the case's total of lane state bits fails with it.
+#
+# One lane more than the design has.
+BAD_KEY_LANE = $(shell expr $(LANES) - 1)
+BAD_KEY_OTHER_LANES = $(shell seq 0 $$(($(LANES) - 2)))
+
 check-bad-keys:
 	mkdir -p $(BAD_DIR)
 	sed '/u_job_ctrl\.hash_key_clear\$$/,/;/ s/\.D([^)]*)/.D(1'\''b0)/' $(CHECK_NETLIST) >$(BAD_DIR)/clear_disabled.v
@@ -145,10 +157,26 @@ check-bad-keys:
 	! $(CHECK_ENV) KEYS_LANES=$(LANES) KEYS_WORK=$(BAD_DIR)/keys KEYS_REPORT=$(BAD_DIR)/key_clear.rpt \
 	  scripts/key_clear_sim.sh $(BAD_DIR)/clear_disabled.v $(CHECK_CHAINS)
 	grep -q 'case KEY_CLEAR: flops judged .* result FAIL' $(BAD_DIR)/key_clear.rpt
+
+	busy_n=$$(sed -n '/u_hash\.key_busy\$$/,/;/ s/.*\.QN(\([^)]*\)).*/\1/p' $(CHECK_NETLIST) | sed 's/[\\&/]/\\&/g') && \
+	  test -n "$$busy_n" && \
+	  sed "/g_lane\[$(BAD_KEY_LANE)\]\.u_lane\.u_state_gate\.u_icg /,/;/ s/^\(.*\)\.ENA(\([^)]*\))/ wire bad_key_busy;\n wire bad_state_enable;\n INVx1_ASAP7_75t_L bad_key_busy_inv (.A($$busy_n), .Y(bad_key_busy));\n AND2x2_ASAP7_75t_L bad_state_enable_and (.A(\2), .B(bad_key_busy), .Y(bad_state_enable));\n\1.ENA(bad_state_enable)/" \
+	    $(CHECK_NETLIST) >$(BAD_DIR)/lane_empty.v
+	! cmp -s $(CHECK_NETLIST) $(BAD_DIR)/lane_empty.v
+	! $(CHECK_ENV) KEYS_LANES=$(LANES) KEYS_WORK=$(BAD_DIR)/keys KEYS_REPORT=$(BAD_DIR)/key_clear_lane_empty.rpt \
+	  scripts/key_clear_sim.sh $(BAD_DIR)/lane_empty.v $(CHECK_CHAINS)
+	grep -q 'case reference: lane $(BAD_KEY_LANE) state bits set 0 of 1600$$' $(BAD_DIR)/key_clear_lane_empty.rpt
+	for lane in $(BAD_KEY_OTHER_LANES); do \
+	  grep -q "case reference: lane $$lane state bits set [1-9][0-9]* of 1600$$" $(BAD_DIR)/key_clear_lane_empty.rpt || exit 1; \
+	done
+	grep -q 'case reference: held copy bits differing from the held state of the key 0$$' $(BAD_DIR)/key_clear_lane_empty.rpt
+	! grep -q 'case reference: \(the job was not running\|[0-9]* bench model failures\)' $(BAD_DIR)/key_clear_lane_empty.rpt
+	test $$(grep -c 'case \(KEY_CLEAR\|core reset\): flops judged .* result PASS' $(BAD_DIR)/key_clear_lane_empty.rpt) = 2
+
 	! $(CHECK_ENV) KEYS_LANES=$$(($(LANES) + 1)) KEYS_WORK=$(BAD_DIR)/keys KEYS_REPORT=$(BAD_DIR)/key_clear_lanes.rpt \
 	  scripts/key_clear_sim.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
 	grep -q '^FAIL  judged flops: lane $(LANES): 0 lane state flops, not 1600' $(BAD_DIR)/key_clear_lanes.rpt
-	@echo "check-bad-keys: the disabled clear failed the KEY_CLEAR case and the extra lane the count, as they must"
+	@echo "check-bad-keys: the disabled clear failed the KEY_CLEAR case, the empty lane $(BAD_KEY_LANE) the reference case alone and the extra lane the count, as they must"
 
 # A hold floor of 200 ps, above what any port path has
 check-bad-ports:
