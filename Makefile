@@ -41,7 +41,7 @@ early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early$(VARIANT_SUFFIX)
 
 xcheck:
-	tb/run_xcheck.sh
+	LANES=$(LANES) tb/run_xcheck.sh
 
 # SIGN-OFF
 # Rebuilds the layout from the RTL and the hand-off views, then runs the

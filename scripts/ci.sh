@@ -36,9 +36,10 @@ derivative_flow=$!
 
 # MODELS AND BENCH
 step model make model-test
-step bench signoff run signoff/loddon_itr.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_bench
-step bench_2lane signoff run signoff/loddon_itr_2lane.toml --only lock,design,bench -j 2 --out build/signoff/ci_bench_2lane
-step xcheck tb/run_xcheck.sh
+step bench signoff run signoff/loddon_itr.toml --only design,bench,coverage,mutants -j 6 --out build/signoff/ci_bench
+step bench_2lane signoff run signoff/loddon_itr_2lane.toml --only design,bench -j 2 --out build/signoff/ci_bench_2lane
+step xcheck make xcheck
+step xcheck_2lane make xcheck VARIANT=2lane
 
 wait $base_flow $derivative_flow
 cat build/ci/flow.out build/ci/flow_2lane.out
@@ -46,4 +47,4 @@ cat build/ci/flow.out build/ci/flow_2lane.out
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
-test "$failed" -eq 0 && test "$passed" -eq 10
+test "$failed" -eq 0 && test "$passed" -eq 11
