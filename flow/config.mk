@@ -103,8 +103,10 @@ export CORE_AREA = 1.080 2.160 211.464 174.960
 # Lane regions in um, lane 0 then lane 1, side by side above the loader and
 # a band for the message, with a strip at the west edge for the key entry
 # and the fence tracker and one at the east for the assembler
-# (lane_regions.tcl).
+# (lane_regions.tcl). The fence tracker gets a region in that strip, beside
+# its pins at y = 159 to 167 um.
 export LANE_REGIONS = 20.0 72.0 90.0 162.0 92.0 72.0 162.0 162.0
+export FENCE_REGION = 2.0 142.0 20.0 172.0
 
 # The key register's clock is set between its sources' and the lanes'
 # (cts_post.tcl): the first pass left 0.7 ps of hold at FF on its copy into
