@@ -112,4 +112,11 @@ export FENCE_REGION = 2.0 142.0 20.0 172.0
 # (cts_post.tcl): the first pass left 0.7 ps of hold at FF on its copy into
 # lane 0's state.
 export KEY_CLOCK_MIDPOINT = 1
+
+# The tree builder's padding, sized for the key register's branch before
+# that branch moves to the entry, is trimmed after the tree (cts_post.tcl).
+# In pass2 it held the main tree behind five delay buffers and the lanes'
+# gates behind five and six, for a mean arrival of 411 ps at SS.
+export TREE_DELAY_TRIM = 1
+
 endif

@@ -310,6 +310,172 @@ while {$old_net ne "NULL" && ![::has_load $old_net]} {
 estimate_parasitics -placement
 set lead_ps $::env(INPUT_BRANCH_LEAD_PS)
 set slow_max_ps $::env(INPUT_BRANCH_SLOW_MAX_PS)
+
+# TREE DELAY TRIM
+# The tree builder pads every branch with delay buffers (delaybuf_*) to the
+# latency of its deepest one at build time, the key register's, whose gate
+# hangs below the input branch's root among the clock gates. Once that root
+# is taken to the entry, the padding is surplus. With TREE_DELAY_TRIM set,
+# the input branch's own padding is removed (the loop below delays it to its
+# lead again), and then one delay buffer at a time from the branch whose
+# registers arrive latest at the fast corner, while the input branch still
+# leads the core_clk mean by INPUT_BRANCH_LEAD_PS. Taking the latest branch
+# first keeps the branches within about one buffer of each other.
+proc ::remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $loads
+}
+proc ::delay_chain_branch {inst} {
+  # A lane's clock gates or the main register tree
+  set stack [list [[$inst findITerm Y] getNet]]
+  set found main
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match ICG* $master]} {
+        if {[regexp {g_lane\\?\[([0-9]+)\\?\]} [$load getName] -> lane]} {
+          return lane$lane
+        }
+        continue
+      }
+      if {[string match BUF* $master]} {
+        foreach other [$load getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend stack [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc ::on_input_branch {inst} {
+  set net [[$inst findITerm A] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[$driver getName] eq "core_clk_input_root"} {
+      return 1
+    }
+    if {[[$driver getMaster] getName] ni {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+if {[info exists ::env(TREE_DELAY_TRIM)] && $::env(TREE_DELAY_TRIM)} {
+  set chains [dict create]
+  set input_padding 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    if {[::on_input_branch $inst]} {
+      ::remove_clock_buffer $inst
+      incr input_padding
+      continue
+    }
+    dict lappend chains [::delay_chain_branch $inst] [$inst getName]
+  }
+  estimate_parasitics -placement
+  puts "cts: $input_padding delay buffers removed from the input branch; delay buffers by branch: [dict map {branch names} $chains {llength $names}]"
+  set removed 0
+  while {1} {
+    lassign [::input_branch_lead] slow fast
+    # Group means at FF: lanes by name, the main tree as the rest of the
+    # ungated core_clk registers.
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set input_names [dict create]
+    foreach inst $::input_port_registers {
+      dict set input_names [string map {\\ {}} [$inst getName]] 1
+    }
+    set sums [dict create]
+    set counts [dict create]
+    dict for {pin corners} $pins {
+      set instance [get_full_name [$pin instance]]
+      if {[dict exists $input_names $instance] || [string match *u_hash.key_q* $instance]} {
+        continue
+      }
+      set group main
+      if {[regexp {g_lane\[([0-9]+)\]\.u_lane\.} $instance -> lane]} {
+        set group lane$lane
+      }
+      if {![dict exists $sums $group]} {
+        dict set sums $group 0.0
+        dict set counts $group 0
+      }
+      dict set sums $group [expr {[dict get $sums $group] + [dict get $corners fast] * 1e12}]
+      dict incr counts $group
+    }
+    set latest ""
+    set latest_mean -1e9
+    set report {}
+    dict for {group count} $counts {
+      if {$count == 0} {
+        continue
+      }
+      set mean [expr {[dict get $sums $group] / $count}]
+      lappend report [format "%s %.1f" $group $mean]
+      if {$mean > $latest_mean} {
+        set latest $group
+        set latest_mean $mean
+      }
+    }
+    puts [format "cts: input branch lead %.1f ps fast, %.1f slow; branch means at FF: %s" $fast $slow [join $report {, }]]
+    if {![dict exists $chains $latest] || ![llength [dict get $chains $latest]] || $fast < $lead_ps - 8} {
+      break
+    }
+    set names [dict get $chains $latest]
+    set inst [$block findInst [lindex $names end]]
+    lassign [$inst getLocation] x y
+    set master [[$inst getMaster] getName]
+    set loads [::remove_clock_buffer $inst]
+    dict set chains $latest [lrange $names 0 end-1]
+    estimate_parasitics -placement
+    lassign [::input_branch_lead] slow fast
+    if {$fast < $lead_ps - 8} {
+      # One buffer too many: the input branch would lead by too little.
+      set pins_back {}
+      foreach iterm $loads {
+        lappend pins_back [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      }
+      insert_buffer -buffer_cell $master -load_pins $pins_back -buffer_name core_clk_trim_restore \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      estimate_parasitics -placement
+      puts [format "cts: one delay buffer put back on %s, the input branch would lead by %.1f ps" $latest $fast]
+      break
+    }
+    incr removed
+  }
+  puts "cts: $removed delay buffers removed from the main tree and the lanes' gates"
+}
 for {set step 0} {1} {incr step} {
   lassign [::input_branch_lead] slow fast
   puts [format "cts: input branch ahead of the core_clk mean by %.1f ps slow, %.1f ps fast" $slow $fast]
@@ -337,7 +503,10 @@ if {$fast < $lead_ps - 8 || $slow > $slow_max_ps} {
 # derivative's first pass). With KEY_CLOCK_MIDPOINT set, the key gate's
 # clock is delayed until the key register's mean arrival at FF lies within
 # 8 ps of the midpoint between the branch's registers and the lanes' state,
-# so that each copy carries about half of that spread.
+# so that each copy carries about half of that spread. Where the tree's
+# padding has been trimmed, the key register can arrive late instead: the
+# buffer that drives its gate alone is then taken out, or the gate moves up
+# to that buffer's input.
 proc ::group_arrivals {patterns} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set sums [dict create]
@@ -372,6 +541,37 @@ if {[info exists ::env(KEY_CLOCK_MIDPOINT)] && $::env(KEY_CLOCK_MIDPOINT)} {
     set midpoint [expr {([dict get $arrivals hash_key] + [dict get $arrivals state]) / 2}]
     puts [format "cts: key register at %.1f ps at FF, its sources at %.1f, the lanes' state at %.1f" \
       [dict get $arrivals key] [dict get $arrivals hash_key] [dict get $arrivals state]]
+    if {[dict get $arrivals key] > $midpoint + 8} {
+      # Late, once the tree's padding is trimmed: the buffer that drives the
+      # key gate alone is taken out, or else the gate moves to that buffer's
+      # input.
+      set clock_pin [$key_gate_inst findITerm CLK]
+      set driver ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match core_clk_entry* [$driver getName]] || $step == 6} {
+        error "cts: the key register is [expr {[dict get $arrivals key] - $midpoint}] ps behind its midpoint at FF"
+      }
+      set alone 1
+      foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $key_gate_inst} {
+          set alone 0
+        }
+      }
+      if {$alone} {
+        puts "cts: [$driver getName] drove the key gate alone and is removed"
+        ::remove_clock_buffer $driver
+      } else {
+        puts "cts: the key gate moves from [$driver getName]'s output to its input"
+        $clock_pin disconnect
+        $clock_pin connect [[$driver findITerm A] getNet]
+      }
+      estimate_parasitics -placement
+      continue
+    }
     if {[dict get $arrivals key] >= $midpoint - 8} {
       break
     }
