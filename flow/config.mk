@@ -119,4 +119,9 @@ export KEY_CLOCK_MIDPOINT = 1
 # gates behind five and six, for a mean arrival of 411 ps at SS.
 export TREE_DELAY_TRIM = 1
 
+# In pass2 the routed slew of the pins over 250 ps ran a median 24% above
+# the global route's estimate at FF, where pin loads are highest, and 31% on
+# the worst net, a 40-load select net in lane 1 on a BUFx10 (251 ps at
+# global route, 329 ps routed). Slew is repaired with 30% to spare.
+export SLEW_MARGIN = 30
 endif
