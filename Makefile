@@ -48,11 +48,12 @@ xcheck:
 # sign-off command and the project's own checks. Every one runs, and the
 # target fails if any failed. The sign-off command has a line of its own,
 # without $(MAKE), so that make -n prints it instead of running it.
+# SIGNOFF_ARGS adds options to it, such as --record.
 SIGNOFF_FAILED := build/signoff$(VARIANT_SUFFIX).failed
 
 signoff: views
 	rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run $(CONFIG) || echo "$(SIGNOFF) run $(CONFIG)" >>$(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || echo "$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)" >>$(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k checks xcheck || echo "make -k checks xcheck" >>$(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
