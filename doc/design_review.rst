@@ -522,8 +522,9 @@ first full pass for pass1):
   middle 80% at x = 4 to 8 um. The fence tracker's registers do not: as in
   the base they lie in the north band (the middle 80% at x = 64 to 163 um,
   y = 142 to 170 um), 60 to 160 um from their pins. The fence port still
-  kept at least 60.7 ps of hold at FF and met setup, so the tracker stays
-  where the placer put it; bringing it to the west edge is open.
+  kept at least 60.7 ps of hold at FF and met setup. A placement region
+  now holds the tracker at the west edge beside its pins (FENCE_REGION,
+  runs/2lane_closure.rst).
 
 The reviewer found these cases closed on paper: the outline (45.0% of a
 36,354 um2 core), area growth through the tree and hold repair (about 51 to

@@ -718,12 +718,13 @@ above the staging pair, with the assembler east of it beside the level banks,
 and the job controller, registers and command receiver north of them. The
 fence tracker and the key entry belong at the west edge beside their pins.
 
-The flow sets no placement regions, so these positions are left to the
+The base sets no placement regions, so these positions are left to the
 placer. In place3 the middle 80% of the lane's flops span x = 24 to 94 um and
 y = 58 to 100 um, and the loader's span y = 40 to 94 um. The fence tracker's
 flops landed at x = 101 to 118 um and y = 119 to 140 um, about 100 um from the
-fence pins. The fence port still met setup there with ideal clocks, but the
-tracker has to be brought to the west edge.
+fence pins, and the released layout keeps them there: the fence port meets
+its budgets with a wide margin. The two-lane derivative holds the tracker at
+the west edge with a placement region (Two-lane derivative).
 
 A larger LANES needs a new outline, which the two-lane derivative has
 (Two-lane derivative).
@@ -823,7 +824,8 @@ level bank 1    ``fakeram_256x64``    194.744, 92.112    R0
   write-back 1 at the east core edge. The job controller and the AR, AW and
   B registers lie in the gap between the pairs, the registers and command
   receiver north of the lanes, and the fence tracker and key entry in a
-  strip of about 20 um at the west edge beside their pins.
+  strip of about 20 um at the west edge beside their pins (the fence pins
+  at y = 159 to 167 um).
 
 Left to itself, the placer stacked the two lanes over the west half, so that
 the message crossed lane 0 to reach lane 1 (Two-lane placement, trA). Each
@@ -831,7 +833,10 @@ lane therefore has a region of 70 x 90 um for global placement, lane 0 from
 x = 20 um and lane 1 from x = 92 um, both from y = 72 to 162 um
 (``LANE_REGIONS`` in flow/config.mk). A lane's registers and clock gates,
 and every combinational cell whose registers are all that lane's, join its
-region: about 16,800 cells and 2,680 um2, 42% of it. The regions are removed
+region: about 16,800 cells and 2,680 um2, 42% of it. The fence tracker's
+registers, and the logic that feeds them or the fence outputs alone, have a
+region of 18 x 30 um at x = 2 to 20 um and y = 142 to 172 um
+(``FENCE_REGION``), about 810 cells and 123 um2. The regions are removed
 after global placement, because detailed placement would keep every other
 cell out of them, the tree and repair buffers among them.
 
@@ -844,19 +849,28 @@ The clock structure carries over by query, for two lanes:
   through delay buffers whose count the flow sets from the derivative's own
   mean arrivals, until cfg_clk is less than 7 ps ahead of core_clk at FF.
 - The input port registers, the key gate and the two staging SRAMs hang on
-  the input branch, delayed until it leads the core_clk mean by about 20 ps
-  at FF. Output port registers stay on the main tree at the mean, and both
-  sets are held within 5% of the period of the mean at every corner.
+  the input branch, which leads the core_clk mean by 12 to 28 ps at FF.
+  Output port registers stay on the main tree at the mean, and both sets
+  are held within 5% of the period of the mean at every corner.
 - Each lane's state tree is built by the tree builder below its state gate,
   and its held tree is rebuilt as a mirror of it below the held gate.
+- The tree builder pads every branch with delay buffers to its deepest one,
+  the key register's below the input branch's root. Once that root is
+  taken to the entry, the padding is surplus, so the derivative's flow
+  removes the input branch's padding and then one delay buffer at a time
+  from the latest of the main tree and the lanes' gates at FF, as long as
+  the input branch keeps its lead (``TREE_DELAY_TRIM``). This keeps the
+  lanes and the main tree within about one buffer of each other at FF and
+  brings the core_clk mean from about 411 ps to about 325 ps at SS.
 - The key register feeds the state of both lanes at KEY_LOAD. In the base its
   path into the lane carries the least hold slack (+2.8 ps at FF), because the
   key register launches from the early branch. Lane 1 lies further from the
   key entry, so its copy of that path has more wire. In the derivative the
   key gate's own tree clocked the key register 49 ps before lane 0's state
-  at FF (pass1), so its clock is delayed until the key register lies
-  within 8 ps of the midpoint between its sources (the registers of the
-  key shares' sum) and the lanes' state at FF.
+  at FF (pass1), so its clock is set until the key register lies within
+  8 ps of the midpoint between its sources (the registers of the key
+  shares' sum) and the lanes' state at FF: delayed by BUFx4 when early, and
+  moved up the input branch when late after the trim.
 
 The 12,238 flops make 16 chains of 764 or 765 flops, about 200 more than the
 base's, with one lockup latch where a chain passes from core_clk to cfg_clk.

@@ -74,6 +74,8 @@ pass2   2      detailed                                                killed at
 pass2   2      detailed                                   0            resumed: 8 passes, 44.6 min, 30.1 GB
 pass2   2      sign-off    +84.9   0    +5.0              0    18,114  key_q into lane 0 now +5.9 ps
 rebH    1      sign-off    +113.3  0    +2.8              0    15,212  base rebuilt: same SHA-1 as rel101
+tA      2      tree        +37.6   0    +14.1                  18,084  fence region, delay trim: 4,895 hold
+tA      2      global      +95.6   0    +15.1   0              18,130  insertion -110 ps at SS; adopted
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -145,3 +147,6 @@ rebH    1      sign-off    +113.3  0    +2.8              0    15,212  base rebu
   ``placement_2lane.png`` and ``placement_2lane_stacked.png`` the
   placements of trB and trA, and ``congestion_2lane_grt.png`` and
   ``congestion_2lane_stacked_grt.png`` their global-route congestion.
+- ``tA`` is the trial of the derivative's closure, from synthesis to
+  global route with the fence region, the trim of the tree's delay padding
+  and the 30% slew margin (2lane_closure.rst).
