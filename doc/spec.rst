@@ -751,16 +751,16 @@ nodes per second at 0.85 GHz 33.7 M                  67 M
 cells at synthesis           45,658                  63,521
 flops at synthesis           9,026                   12,238
 cell area at synthesis       6,208 um2               8,726 um2
-placed cells, final          50,692                  69,113
-hold buffers, final          4,014                   5,057
-power on the workload, TT    53.1 mW                 60.2 mW
+placed cells, final          50,692                  69,074
+hold buffers, final          4,014                   5,029
+power on the workload, TT    53.1 mW                 60.0 mW
 ============================ ======================= =========================
 
 The workload run of the testbench (seed 1) measured 6,464 cycles for 510
 nodes at two lanes, which is 12.7 cycles and 25.3 lane cycles per node.
 The final figures are those of release 1.0.1 for the base and of the
-derivative's pass2 (runs/ "Two-lane derivative: first full pass"); figures
-across the SRAMs are estimates.
+derivative's closing run (runs/ "Two-lane derivative: closing run");
+figures across the SRAMs are estimates.
 Synthesis is the release's, with the define as its only difference.
 
 Outline and RTL freeze
@@ -861,7 +861,8 @@ The clock structure carries over by query, for two lanes:
   from the latest of the main tree and the lanes' gates at FF, as long as
   the input branch keeps its lead (``TREE_DELAY_TRIM``). This keeps the
   lanes and the main tree within about one buffer of each other at FF and
-  brings the core_clk mean from about 411 ps to about 325 ps at SS.
+  brought the core_clk mean from 411.5 ps to 305.4 ps at SS in the closing
+  run (185.9 ps at FF).
 - The key register feeds the state of both lanes at KEY_LOAD. In the base its
   path into the lane carries the least hold slack (+2.8 ps at FF), because the
   key register launches from the early branch. Lane 1 lies further from the

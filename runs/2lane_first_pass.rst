@@ -163,6 +163,7 @@ other                   217
 all                     5,057
 ======================= =======
 
-runs/layout_2lane.png is pass2's final database, and
-runs/timing_paths_2lane.txt holds its worst paths by group, mode and
-corner.
+pass2's layout picture and worst paths were committed with this record
+(their history in git); runs/layout_2lane.png and
+runs/timing_paths_2lane.txt now hold the closing run's
+(2lane_closing_run.rst).

@@ -76,6 +76,10 @@ pass2   2      sign-off    +84.9   0    +5.0              0    18,114  key_q int
 rebH    1      sign-off    +113.3  0    +2.8              0    15,212  base rebuilt: same SHA-1 as rel101
 tA      2      tree        +37.6   0    +14.1                  18,084  fence region, delay trim: 4,895 hold
 tA      2      global      +95.6   0    +15.1   0              18,130  insertion -110 ps at SS; adopted
+close2  2      detailed                                   0            7 passes, 44.6 min, 28.5 GB
+close2  2      sign-off    +93.2   0    +5.4              0    18,130  closing run: lock and one clock pin
+tB      2      tree                                                    registers off tree trunks
+base21  1      sign-off    +113.3  0    +2.8              0    15,212  base rebuilt: same SHA-1 as rel101
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -142,11 +146,16 @@ tA      2      global      +95.6   0    +15.1   0              18,130  insertion
 - ``trA``, ``trB`` and ``trC`` are the two-lane derivative's trials, and
   ``pass1`` and ``pass2`` its first full passes (2lane_placement.rst,
   2lane_first_pass.rst). Their sign-off areas are cells and macros at
-  the final database. ``layout_2lane.png`` is pass2's final database and
-  ``congestion_2lane.png`` its global-route congestion,
-  ``placement_2lane.png`` and ``placement_2lane_stacked.png`` the
-  placements of trB and trA, and ``congestion_2lane_grt.png`` and
-  ``congestion_2lane_stacked_grt.png`` their global-route congestion.
+  the final database. ``placement_2lane.png`` and
+  ``placement_2lane_stacked.png`` are the placements of trB and trA, and
+  ``congestion_2lane_grt.png`` and ``congestion_2lane_stacked_grt.png``
+  their global-route congestion.
 - ``tA`` is the trial of the derivative's closure, from synthesis to
   global route with the fence region, the trim of the tree's delay padding
   and the 30% slew margin (2lane_closure.rst).
+- ``close2`` is the derivative's closing run, ``make signoff-2lane`` of
+  3cc9ad9 (2lane_closing_run.rst); ``layout_2lane.png``,
+  ``congestion_2lane.png`` and ``timing_paths_2lane.txt`` are now its
+  excerpts. ``tB`` tried the move of registers off the tree's trunk nets
+  on tA's placement, at the tree only. ``base21`` is the base's rebuild
+  from the same commit (make_signoff_3cc9ad9.rst).

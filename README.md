@@ -17,16 +17,19 @@ from a clean checkout, rebuilt to GDS and the hand-off views in one piece:
 SIGNOFF PASS, every group of the `signoff` command, every own check and
 the four-state simulation pass; the record and release runs on its results
 pass, with nothing open (runs/release_1_0_1.rst, runs/signoff_summary.txt).
-Commits after 7ccaa52 change only records and documents. The RTL is frozen
+Commits after 7ccaa52 leave the base's layout unchanged. The RTL is frozen
 (see "RTL freeze"). The block is flat, so sign-off's timing is the flat
 timing.
 
 A two-lane derivative, `loddon_itr_2lane`, is built from the same
-repository as a second configuration. It has reached its first full pass
-to GDS and is not released (see "Two-lane derivative"). The base builds
-as released: its rebuild after the derivative's changes gives the same
-stage databases and final netlist as release 1.0.1
-(runs/make_signoff_a9fd7d7.rst).
+repository as a second configuration. Its closing run passes every group
+but the lock and one register's clock, and it is not released (see
+"Two-lane derivative"). The base builds as released: its rebuild after
+the derivative's changes gives the same stage databases and final netlist
+as release 1.0.1 (runs/make_signoff_3cc9ad9.rst). The testbench has
+changed since the release (the watchdog at two lanes and the four-state
+check), so the lock group fails in a checkout beside the lock until the
+locked bench is renewed (see "Two-lane derivative").
 
 ## Releases
 
@@ -102,58 +105,62 @@ cells after synthesis and 50,692 placed.
 configuration (signoff/loddon_itr_2lane.toml) judges flow variant `2lane`
 against its locked limits and shares the rest with the base
 (signoff/loddon_itr_common.toml). `make signoff-2lane` rebuilds it to GDS
-and views and runs `signoff` and the own checks on it. It has reached its
-first full pass and is not signed off; its closure and release follow
-once its outline is locked. pass1 is `make signoff-2lane` of 28408a3, and
-pass2 that of 2ff292a, whose detailed route was resumed from its saved
-global route after the kernel ended it for memory (runs/2lane_first_pass.rst).
+and views and runs `signoff` and the own checks on it. Its closing run is `make signoff-2lane` of 3cc9ad9 from a clean clone
+beside the lock (runs/2lane_closing_run.rst): SIGNOFF FAIL with 26 groups
+passing and two failing, the lock (tb/ awaits the renewal of the locked
+bench) and one register's clock (below). Every own check and the
+four-state simulation at two lanes pass, and its record row is in
+runs/signoff.csv. It is not released. The closure's diagnoses, the trial
+tA and the earlier passes are in runs/2lane_closure.rst,
+runs/2lane_first_pass.rst and runs/2lane_placement.rst.
+
+![Final layout of the derivative's closing run (3cc9ad9): cells coloured by unit, SRAMs dark, pins red](runs/layout_2lane.png)
 
 | figure | value | run |
 |---|---|---|
-| outline | 212.576 x 177.120 um (n = 1107), 45.0% at synthesis | floorplan.py size on the LANES = 2 netlist |
-| cells | 63,515 synthesized; 69,113 placed after the trees and repair, 5,057 of them hold buffers | pass2 (runs/2lane_first_pass.rst) |
-| utilization | 45.0% at synthesis, 50.1% final | pass2 |
-| setup | +84.9 ps at SS (m_axi_wready into m_axi_wlast, an input port path); +102.3 ps in pass1 | pass2, sign-off |
-| hold | +5.0 ps at FF (a scan link into u_parent_addr.valid), +23.1 ps at SS; the key register into lane 0 +5.9 ps at FF, +0.7 ps in pass1 | pass2, sign-off |
-| round loops | +502.9 ps (lane 0) and +511.8 ps (lane 1) at SS, no exception | pass2, make checks |
-| throughput | 12.675 cycles per node (6,464 cycles for 510 nodes), 25.3 lane cycles per node, 67 M nodes/s | sign-off bench (pass1 and pass2) |
-| power, static drop | 60.2 mW on the workload at TT; 1.00% VDD, 1.31% VSS | pass2, sign-off |
-| routing | 0 overflow; router violations 14,911, 2,217, 1,299, 80, 20, 7, 7, 0 in 44.6 min (30.1 GB); 0 DRC | pass2 |
-| sign-off | SIGNOFF FAIL: 22 groups pass, every timing, layout, DRC, LVS and equivalence item among them; the misses are below | pass1 and pass2 |
-| own checks | all pass: reserved tracks, round loops, clocks, Vt, scan shift through 16 chains of 764 or 765 flops, key material in both lanes and both held copies, port hold, port arrivals, hold groups, floorplan | pass1 and pass2 |
+| outline | 212.576 x 177.120 um (n = 1107), 37,651.46 um2, the locked goal; 45.0% at synthesis, 50.2% final | closing run |
+| cells | 63,515 synthesized; 69,074 placed after the trees and repair, 5,029 of them hold buffers (scan links 1,309, input ports 1,430, lanes 769, SRAM inputs 819, cfg and core copies 451, other 251) | closing run |
+| setup | +93.2 ps at SS, +235.3 at TT, +314.2 at FF, all on m_axi_wready into m_axi_wlast (an input port path) | closing run, sign-off |
+| hold | +5.4 ps at FF (key_q[86] into u_claims.read_q[0], a scan link), +15.3 at SS, +12.8 at TT | closing run, sign-off |
+| round loops | +513.3 ps (lane 0) and +490.9 ps (lane 1) at SS, no exception | closing run, make checks |
+| throughput | 12.675 cycles per node (6,464 cycles for 510 nodes), 25.35 lane cycles per node, 67 M nodes/s | sign-off bench |
+| power, static drop | 59.95 mW on the workload at TT; 1.11% VDD, 1.19% VSS | closing run, sign-off |
+| slew | worst 280.5 ps at SS, 272.6 at TT, 278.5 at FF (limit 320) | closing run, sign-off |
+| clock | core_clk mean 305.4 ps at SS and 185.9 at FF (411.5 and 244.6 in pass2), skew 94.3 ps at SS; cfg_clk 22.8 ps behind core_clk at SS and 7.3 at FF | closing run, sign-off and make checks |
+| fence port | setup +380.8 ps in, +269.1 out at SS; hold +42.8 in, +40.6 out at FF, with the tracker at the west edge | closing run, own timer on sign-off's SPEF |
+| routing | 0 overflow; router violations 13,850, 2,091, 1,179, 61, 1, 1, 0 in 44.6 min (28.5 GB); 0 DRC | closing run |
+| own checks | all pass: reserved tracks, round loops, clocks, Vt, scan shift through 16 chains of 764 or 765 flops, key material in both lanes and both held copies, port hold (at least 30.8 ps in func at FF), port arrivals, hold groups, floorplan; four-state check at LANES = 2 | closing run |
+| function | bench 16 runs, coverage lines 100% and branches 99.54%, mutants 28 of 30, gate simulation of 12 runs on both netlists | closing run, sign-off |
 
-Open, with reasons (the pending rows in tb/pending, the one list of open items):
+Open, with reasons:
 
-- The bench's crossing run stops at its watchdog at two lanes: the locked
-  bench halves its limit to 300,000 core cycles when it reads LANES = 2,
-  and the crossing test's reset sweeps do not shorten with the lane count.
-  A copy with the one-lane limit passed at LANES = 2 (4,896 checks, 0
-  failures, 439,994 core cycles). Coverage and mutants therefore cannot
-  run, and gate simulation fails that run on both netlists.
-- Slew at FF: 11 pins up to 329.1 ps against 320 ps, on one 40-load
-  select net in lane 1 driven by a BUFx10 (pass2; 8 pins, 325.8 ps in
-  pass1).
-- Record: the derivative's figures are not yet in runs/signoff.csv.
-- Hold at FF was +0.7 ps in pass1, on the key register's copy into lane 0:
-  the key gate's shallow tree under the input branch clocked the key
-  register 49 ps before lane 0's state. The flow now delays the key gate's
-  clock to the midpoint between the key register's sources and the lanes
-  (KEY_CLOCK_MIDPOINT, derivative only). In pass2 that copy keeps +5.9 ps
-  and the block's worst hold at FF is +5.0 ps, on a scan link; hold stays
-  thin at FF.
-- The fence tracker lies in the north band, 60 to 160 um from its pins on
-  the west edge, as in the base; the fence port meets its budget there.
-- The lane regions and the band under them were set once from the review's
-  figures and not tuned; the input branch's delay step (about 14 ps at FF)
-  is coarse at two lanes.
-- The four-state simulation (tb/run_xcheck.sh, locked) runs at the RTL's
-  default, LANES = 1, only.
-- The key check's new per-lane condition in its reference case has not
-  been seen failing on a bad input of its own; the check as a whole fails
-  on the disabled KEY_CLEAR (make check-bad-keys).
-- CI runs both configurations' flows side by side and took 13.4 min
-  (801 s, 10 of 10 steps passed) on de3d75e with nothing else running,
-  against 11.8 min for the base alone at release 1.0.1.
+- Lock: tb/ differs from the locked bench by 7f224f9 (each test's
+  watchdog is a fixed part plus its hashing time divided by LANES, so that
+  the crossing run passes at two lanes) and e1934f7 (the four-state check
+  runs at the configuration's lane count and checks every control output
+  bit). `signoff lock` and the lock group of both configurations fail on
+  tb/loddon_itr_tb.sv, tb/run_xcheck.sh and tb/xcheck_tb.sv until the
+  locked bench is renewed from these commits. The sign-off command refuses
+  a pending row for the lock, so the item is not in tb/pending, and CI's
+  sign-off steps leave the lock group out meanwhile.
+- Clocks (tb/pending): one input port register, key_valid_q, hangs on a
+  trunk net of the input branch's tree, 60 um from its driver, so its
+  clock comes 62.4 ps before the mean at SS (limit 58.8) with 103.3 ps of
+  slew at TT (limit 60). A post-tree step that moves such registers to the
+  nearest buffer's output was tried at the tree (trial tB) and is not in
+  the flow of the closing run.
+- Hold at FF stays thin: +5.4 ps on a scan link from the key register. The
+  key register's place is set at FF only, and at SS its copy from hash_key
+  carries 28 ps of clock.
+- Level bank 1's SRAM clock arrives 20 ps after the main tree's mean at FF
+  through a long wire (169.3 ps of slew at its pin at SS, under no limit),
+  which costs the SRAM inputs about 200 more hold buffers than pass2.
+- The router's first pass grows to 25 GB whatever the thread count (16.7
+  GB at four threads and 17.5 GB at eight, at 20% of the pass), so the
+  two configurations' detailed routes cannot run side by side on this
+  machine (runs/2lane_closure.rst, "Router memory").
+- The lane regions and the band under them were set once and not tuned.
+- CI runs both configurations' flows side by side (11 steps).
 
 ## Sign-off scope, hand-off and open items
 
@@ -225,11 +232,11 @@ Python 3 with pytest and pycryptodome (tests/requirements.txt), and rumur
 | command | what it does |
 |---|---|
 | `.ci/run` | installs the packages and runs the test command below |
-| `make ci` | test command: reference model tests, the base's bench, coverage and mutants through sign-off, the derivative's lock, design and bench groups, four-state check, and for both configurations side by side the flow through placement, early sign-off on the placed database and the floorplan and scan checks; ends with `N passed, N failed` |
+| `make ci` | test command: reference model tests, the base's bench, coverage and mutants through sign-off, the derivative's design and bench groups, the four-state check at one and two lanes, and for both configurations side by side the flow through placement, early sign-off on the placed database and the floorplan and scan checks; ends with `N passed, N failed` |
 | `make model` | Murphi fence models with their fault variants (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in build/flow (the ECO stage runs before fill); a stage reruns only when the content of what it reads changed (flow/stamp.py) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty at SS, TT and FF (each in its own session), netlist, SPEF, the SDC of each mode, the reserved-track, round-loop and port-model reports, and MANIFEST.txt naming the run and commit |
-| `make signoff` | the whole rebuild from RTL to GDS and views, the `signoff` command and the own checks; about 2 hours on 8 threads, 24 GB |
+| `make signoff` | the whole rebuild from RTL to GDS and views, the `signoff` command (SIGNOFF_ARGS adds options, such as `--record`) and the own checks; about 2 hours on 8 threads, 24 GB |
 | `make signoff-2lane` | the same for the two-lane derivative (`make signoff VARIANT=2lane`), in its own results, views (build/views_2lane) and checks (build/checks_2lane) folders; about 2 hours on 8 threads, 30 GB |
 | `make ... VARIANT=2lane` | any flow, view, check or excerpt target on the derivative |
 | `make checks` | own checks on the final database: reserved tracks (layout and LEF), round-loop slack, clock arrivals and slew, Vt share, scan shift, key material after KEY_CLEAR and core reset, input port hold slack, hold buffers by the paths they serve, port registers' clock arrival against the mean (with and without port drivers), utilization and floorplan |
