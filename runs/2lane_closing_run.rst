@@ -158,8 +158,23 @@ Open
 ----
 
 - The trunk register: a post-tree step that moves every register found on
-  a trunk net to the output of the nearest buffer on that net was tried on
-  trial tB at the tree (below); it is not in the flow of this run.
+  a trunk net to the output of the nearest buffer on that net (dummy loads
+  and SRAM clock buffers left out) was tried in trial tB, on the same
+  placement, through global route. It moved exactly one register::
+
+    cts: u_core.u_job_ctrl.key_valid_q$_SDFF_PN0_ moves from trunk clknet_3_5_0_core_clk_inputs_regs to clkbuf_leaf_34_core_clk_inputs_regs's output
+    cts: 1 registers moved off tree trunks
+
+  At global route key_valid_q's clock then came 17.7 ps before the mean at
+  SS with 28.8 ps of slew (53.0 ps and 121.1 ps at the closing run's tree),
+  and the worst clock slew at SS was 51.0 ps, on a held-copy register.
+  Setup (+95.6 ps at SS) and hold (+15.0 ps at FF) at global route equal
+  the closing run's. Its hold buffers rose to 5,247, 177 of them more on
+  the cfg and core copies: cfg_clk's balance stopped one BUFx4 earlier,
+  5.4 ps ahead of core_clk at FF instead of 5.3 ps behind it, and each
+  picosecond that cfg_clk leads costs data delay on those copies. The step
+  is not in the flow of this run and needs a full run; the balance's
+  coarse step is open with it.
 - The SRAM inputs took 207 more hold buffers than in pass2: level bank 1's
   clock comes 20 ps after the main tree's mean at FF, on a long wire from
   its clock buffer beside the level-2 driver, and its clock pin sees
