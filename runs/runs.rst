@@ -78,7 +78,7 @@ tA      2      tree        +37.6   0    +14.1                  18,084  fence reg
 tA      2      global      +95.6   0    +15.1   0              18,130  insertion -110 ps at SS; adopted
 close2  2      detailed                                   0            7 passes, 44.6 min, 28.5 GB
 close2  2      sign-off    +93.2   0    +5.4              0    18,130  closing run: lock and one clock pin
-tB      2      tree                                                    registers off tree trunks
+tB      2      global      +95.6   0    +15.0   0                      key_valid_q off the trunk: 5,247 hold
 base21  1      sign-off    +113.3  0    +2.8              0    15,212  base rebuilt: same SHA-1 as rel101
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
@@ -157,5 +157,5 @@ base21  1      sign-off    +113.3  0    +2.8              0    15,212  base rebu
   3cc9ad9 (2lane_closing_run.rst); ``layout_2lane.png``,
   ``congestion_2lane.png`` and ``timing_paths_2lane.txt`` are now its
   excerpts. ``tB`` tried the move of registers off the tree's trunk nets
-  on tA's placement, at the tree only. ``base21`` is the base's rebuild
+  on the same placement, through global route. ``base21`` is the base's rebuild
   from the same commit (make_signoff_3cc9ad9.rst).
