@@ -20,7 +20,8 @@ OPENROAD_TCL = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 .PHONY: checks check-tracks check-loops check-clocks check-vt check-scan check-keys check-ports check-utilization \
         check-holds check-arrivals \
         check-bad-inputs check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan \
-        check-bad-keys check-bad-ports check-bad-utilization check-bad-views check-bad-holds check-bad-arrivals
+        check-bad-keys check-bad-ports check-bad-utilization check-bad-views check-bad-holds check-bad-arrivals \
+        check-bad-ci
 
 checks: check-tracks check-loops check-clocks check-vt check-scan check-keys check-ports check-utilization \
         check-holds check-arrivals
@@ -86,7 +87,8 @@ check-keys:
 BAD_DIR := $(CHECK_DIR)/bad
 
 check-bad-inputs: check-bad-tracks check-bad-loops check-bad-clocks check-bad-vt check-bad-scan check-bad-keys \
-                  check-bad-ports check-bad-utilization check-bad-views check-bad-holds check-bad-arrivals
+                  check-bad-ports check-bad-utilization check-bad-views check-bad-holds check-bad-arrivals \
+                  check-bad-ci
 
 # An M7 wire on the reserved track nearest the die centre, and the abstract as
 # OpenROAD writes it, with nearby M7 shapes merged across reserved tracks
@@ -222,3 +224,9 @@ check-bad-arrivals:
 	  $(OPENROAD_TCL) scripts/port_arrival.tcl >/dev/null 2>&1
 	grep -q '^FAIL  reading the design' $(BAD_DIR)/port_arrival.rpt
 	@echo "check-bad-arrivals: the missing parasitics failed the report, as they must"
+
+# The CI driver's count of steps and its listed misses, on stand-in steps:
+# a listed step that passes, an unlisted step that fails and a missing step
+# must each fail it (scripts/ci_misses_test.sh).
+check-bad-ci:
+	scripts/ci_misses_test.sh $(BAD_DIR)/ci

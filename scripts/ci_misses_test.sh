@@ -1,0 +1,41 @@
+#!/bin/bash
+# Feeds the CI driver's counting and its listed misses (scripts/ci.sh) with
+# stand-in steps, in copies of the driver whose steps are replaced, and
+# expects it to pass only where it must: every listed step fails and every
+# other step passes. It must fail where a listed step passes, an unlisted
+# step fails, or a step is missing.
+set -u
+work=${1:?usage: ci_misses_test.sh WORK_DIR}
+rm -rf "$work"
+mkdir -p "$work"
+cd "$(dirname "$0")"
+driver=$PWD/ci.sh
+status=0
+run_case() {
+    local name=$1 expect=$2 body=$3
+    mkdir -p "$work/$name"
+    python3 - "$driver" "$work/$name/ci.sh" "$body" <<'PY'
+import sys
+driver, out, body = sys.argv[1:]
+text = open(driver).read()
+start = text.index("# FLOW THROUGH GLOBAL PLACEMENT")
+end = text.index("passed=$(grep")
+text = text[:start] + body + "\n" + text[end:]
+text = text.replace('cd "$(dirname "$0")/.."', 'cd "$(dirname "$0")"')
+open(out, "w").write(text)
+PY
+    bash "$work/$name/ci.sh" >"$work/$name/out.txt" 2>&1
+    local rc=$?
+    if { [ "$expect" = pass ] && [ $rc -eq 0 ]; } || { [ "$expect" = fail ] && [ $rc -ne 0 ]; }; then
+        echo "ci_misses_test: $name: exit $rc, as it must ($(tail -n 1 "$work/$name/out.txt"))"
+    else
+        echo "ci_misses_test: $name: exit $rc, expected $expect"
+        status=1
+    fi
+}
+others='step model true; for i in 1 2 3 4 5 6 7 8; do step other_$i true; done'
+run_case listed_fail pass "$others; step early false; step early_2lane false"
+run_case listed_passes fail "$others; step early true; step early_2lane false"
+run_case unlisted_fails fail "${others/model true/model false}; step early false; step early_2lane false"
+run_case step_missing fail "${others/step model true; /}; step early false; step early_2lane false"
+exit $status
