@@ -124,4 +124,15 @@ export TREE_DELAY_TRIM = 1
 # the worst net, a 40-load select net in lane 1 on a BUFx10 (251 ps at
 # global route, 329 ps routed). Slew is repaired with 30% to spare.
 export SLEW_MARGIN = 30
+
+# Registers that the tree builder hangs on a trunk net move to the nearest
+# buffer's output (cts_post.tcl). In the closing run of 3cc9ad9 the input
+# port register key_valid_q sat on the input branch's trunk, 62.4 ps before
+# the mean at SS (limit 58.8) with 103.3 ps of clock slew at TT (limit 60).
+export TRUNK_REGISTERS = 1
+
+# cfg_clk's balance ends with a finer step than one BUFx4, aiming 5 ps behind
+# core_clk at FF, where that run ended (cts_post.tcl).
+export CFG_CLK_FINE_BALANCE = 1
+export CFG_CLK_FINE_TARGET_PS = 5
 endif

@@ -72,6 +72,78 @@ foreach entry $::sram_clock_pins {
   puts "cts: $name on [$net getName] through [$buffer getName], [ord::dbu_to_microns $best_distance] um from its leaf"
 }
 
+# REGISTERS ON TREE TRUNKS
+# The tree builder can hang a register that lies away from its cluster on
+# a trunk net, one that also drives clock buffers: a long wire from an upper
+# level gives it a slow clock edge and an early arrival. Each such register
+# moves to the output of the nearest buffer on that net, until every
+# register lies on a leaf. With TRUNK_REGISTERS set: in the derivative's
+# closing run of 3cc9ad9 the fence tracker's region moved the input port
+# register key_valid_q to (34.3, 162.8) um, and the tree builder hung it on
+# the input branch's trunk net clknet_3_5_0_core_clk_inputs_regs, about
+# 60 um from its BUFx12 driver: 62.4 ps before the mean at SS and 103.3 ps of
+# clock slew at TT, both over sign-off's limits.
+proc ::is_clock_buffer {inst} {
+  # Dummy loads have no output net, and an SRAM's buffer drives its SRAM alone.
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_buffer* [$inst getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  return [expr {$output ne "NULL" && [llength [$output getITerms]] > 1}]
+}
+if {[info exists ::env(TRUNK_REGISTERS)] && $::env(TRUNK_REGISTERS)} {
+  set moved 0
+  for {set round 0} {$round < 8} {incr round} {
+    set moves {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set buffers {}
+      set registers {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[::is_clock_buffer $inst]} {
+          lappend buffers $inst
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]} {
+          lappend registers $iterm
+        }
+      }
+      if {![llength $buffers] || ![llength $registers]} {
+        continue
+      }
+      foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach buffer $buffers {
+          lassign [$buffer getLocation] bx by
+          set distance [expr {abs($bx - $x) + abs($by - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $buffer
+            set best_distance $distance
+          }
+        }
+        lappend moves [list $iterm $best]
+      }
+    }
+    if {![llength $moves]} {
+      break
+    }
+    foreach move $moves {
+      lassign $move iterm buffer
+      puts "cts: [[$iterm getInst] getName] moves from trunk [[$iterm getNet] getName] to [$buffer getName]'s output"
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm Y] getNet]
+      incr moved
+    }
+  }
+  puts "cts: $moved registers moved off tree trunks"
+}
+
 # HELD COPY TREE
 # Each lane's state_q and held_q copy into each other every node, bit for
 # bit, and the two sit under two clock gates whose trees the builder makes
@@ -608,6 +680,90 @@ for {set step 0} {$step < 24} {incr step} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$root_net getName]] \
     -buffer_name cfg_clk_delay_$step
   estimate_parasitics -placement
+}
+# With CFG_CLK_FINE_BALANCE set, the last step is refined, since a BUFx4
+# moves cfg_clk by about 14 ps at the fast corner and 24 ps at the slow one:
+# the last delay buffer takes another drive strength, or one more buffer is
+# added, whichever leaves cfg_clk nearest CFG_CLK_FINE_TARGET_PS behind
+# core_clk at the fast corner with the slow corner within 25 ps. The drive
+# strength of the last buffer moves the fast corner over about 5 ps (on the
+# closing run's tree of 3cc9ad9: -5.9 ps as BUFx4, -0.7 as BUFx6f, -1.7 as
+# BUFx2). In that run cfg_clk ended 5.3 ps behind core_clk at the fast
+# corner; in a trial with the trunk registers moved, the coarse loop stopped
+# one buffer earlier, 5.4 ps ahead, and the configuration copies took 177
+# more hold buffers.
+proc ::cfg_clk_behind {} {
+  set behind {}
+  foreach corner {slow fast} {
+    lappend behind [expr {[mean_clock_arrival core_clk $corner] - [mean_clock_arrival cfg_clk $corner]}]
+  }
+  return $behind
+}
+proc ::cfg_clk_delay_cost {behind} {
+  lassign $behind slow fast
+  if {abs($slow) > 25} {
+    return 1e9
+  }
+  return [expr {abs($fast + $::env(CFG_CLK_FINE_TARGET_PS))}]
+}
+proc ::cfg_clk_root_load {} {
+  # insert_buffer -net puts the buffer between the port and its loads, so
+  # the last delay buffer is the port net's one load.
+  set loads [[[[ord::get_db_block] findBTerm cfg_clk] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match cfg_clk_delay_* [$inst getName]]} {
+    return ""
+  }
+  return $inst
+}
+proc ::add_cfg_clk_delay {drive} {
+  set root_net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
+  insert_buffer -buffer_cell $drive -net [get_nets [$root_net getName]] -buffer_name cfg_clk_delay_fine
+  set added [::cfg_clk_root_load]
+  if {$added eq "" || ![string match cfg_clk_delay_fine* [$added getName]]} {
+    error "cts: the fine cfg_clk delay buffer is not the port net's one load"
+  }
+  return $added
+}
+if {[info exists ::env(CFG_CLK_FINE_BALANCE)] && $::env(CFG_CLK_FINE_BALANCE)} {
+  set drives {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  set choices [list [list [::cfg_clk_delay_cost $behind] keep {} $behind]]
+  set last [::cfg_clk_root_load]
+  if {$last ne ""} {
+    set built [[$last getMaster] getName]
+    foreach drive $drives {
+      $last swapMaster [[ord::get_db] findMaster $drive]
+      estimate_parasitics -placement
+      set measured [::cfg_clk_behind]
+      puts "cts: cfg_clk's last delay buffer as $drive: core_clk minus cfg_clk (slow, fast) $measured ps"
+      lappend choices [list [::cfg_clk_delay_cost $measured] swap $drive $measured]
+    }
+    $last swapMaster [[ord::get_db] findMaster $built]
+  }
+  foreach drive $drives {
+    set added [::add_cfg_clk_delay $drive]
+    estimate_parasitics -placement
+    set measured [::cfg_clk_behind]
+    puts "cts: one more cfg_clk delay buffer, $drive: core_clk minus cfg_clk (slow, fast) $measured ps"
+    lappend choices [list [::cfg_clk_delay_cost $measured] add $drive $measured]
+    ::remove_clock_buffer $added
+  }
+  # lsort is stable: of equal costs, the first listed (keep, then swaps) wins.
+  lassign [lindex [lsort -real -index 0 $choices] 0] cost action drive measured
+  if {$cost >= 1e9} {
+    error "cts: no cfg_clk delay leaves the slow corner within 25 ps: $choices"
+  }
+  if {$action eq "swap"} {
+    $last swapMaster [[ord::get_db] findMaster $drive]
+  } elseif {$action eq "add"} {
+    ::add_cfg_clk_delay $drive
+  }
+  estimate_parasitics -placement
+  set behind [::cfg_clk_behind]
+  puts "cts: cfg_clk fine balance: $action $drive, core_clk minus cfg_clk (slow, fast) $behind ps"
 }
 foreach difference $behind {
   if {abs($difference) > 30} {
