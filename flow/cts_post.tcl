@@ -742,6 +742,7 @@ if {[info exists ::env(CFG_CLK_FINE_BALANCE)] && $::env(CFG_CLK_FINE_BALANCE)} {
       lappend choices [list [::cfg_clk_delay_cost $measured] swap $drive $measured]
     }
     $last swapMaster [[ord::get_db] findMaster $built]
+    estimate_parasitics -placement
   }
   foreach drive $drives {
     set added [::add_cfg_clk_delay $drive]
@@ -750,6 +751,7 @@ if {[info exists ::env(CFG_CLK_FINE_BALANCE)] && $::env(CFG_CLK_FINE_BALANCE)} {
     puts "cts: one more cfg_clk delay buffer, $drive: core_clk minus cfg_clk (slow, fast) $measured ps"
     lappend choices [list [::cfg_clk_delay_cost $measured] add $drive $measured]
     ::remove_clock_buffer $added
+    estimate_parasitics -placement
   }
   # lsort is stable: of equal costs, the first listed (keep, then swaps) wins.
   lassign [lindex [lsort -real -index 0 $choices] 0] cost action drive measured
