@@ -141,8 +141,14 @@ Open, with reasons:
   bit). `signoff lock` and the lock group of both configurations fail on
   tb/loddon_itr_tb.sv, tb/run_xcheck.sh and tb/xcheck_tb.sv until the
   locked bench is renewed from these commits. The sign-off command refuses
-  a pending row for the lock, so the item is not in tb/pending, and CI's
-  sign-off steps leave the lock group out meanwhile.
+  a pending row for the lock, in whole and early runs alike ("the lock
+  can't be left open"), so the item is not in tb/pending. CI's bench steps
+  leave the lock group out, and its two early sign-off steps, which judge
+  the lock and take no --only, are listed misses meanwhile (scripts/ci.sh,
+  "Listed misses"): they run and print every group's verdict, but their
+  placement, exceptions, constrained and sdc groups do not decide CI until
+  the renewal. CI fails if a listed step passes, so the entries go with
+  the renewal.
 - Clocks (tb/pending): one input port register, key_valid_q, hangs on a
   trunk net of the input branch's tree, 60 um from its driver, so its
   clock comes 62.4 ps before the mean at SS (limit 58.8) with 103.3 ps of
@@ -161,9 +167,12 @@ Open, with reasons:
   two configurations' detailed routes cannot run side by side on this
   machine (runs/2lane_closure.rst, "Router memory").
 - The lane regions and the band under them were set once and not tuned.
-- CI runs both configurations' flows side by side: 11 of 11 steps passed
-  in 12.6 min (753 s) on 8a44274, with a trial's tree and global route
-  running beside it.
+- CI runs both configurations' flows side by side. In a clean clone beside
+  the lock, on aeddbca: 9 steps passed and the 2 listed misses failed on
+  the lock alone (their other groups passed), in 12.6 min (755 s), with a
+  trial running beside it. The landing's CI on 8a44274 had failed on those
+  two steps (exit 2 after 620 s): the clone in which CI had been tried
+  before lay where no lock is, so the lock group was not judged there.
 
 ## Sign-off scope, hand-off and open items
 
@@ -235,7 +244,7 @@ Python 3 with pytest and pycryptodome (tests/requirements.txt), and rumur
 | command | what it does |
 |---|---|
 | `.ci/run` | installs the packages and runs the test command below |
-| `make ci` | test command: reference model tests, the base's bench, coverage and mutants through sign-off, the derivative's design and bench groups, the four-state check at one and two lanes, and for both configurations side by side the flow through placement, early sign-off on the placed database and the floorplan and scan checks; ends with `N passed, N failed` |
+| `make ci` | test command: reference model tests, the base's bench, coverage and mutants through sign-off, the derivative's design and bench groups, the four-state check at one and two lanes, and for both configurations side by side the flow through placement, early sign-off on the placed database and the floorplan and scan checks; ends with `N passed, N listed misses, N failed` and fails unless every step but the listed misses passes (scripts/ci.sh) |
 | `make model` | Murphi fence models with their fault variants (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in build/flow (the ECO stage runs before fill); a stage reruns only when the content of what it reads changed (flow/stamp.py) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty at SS, TT and FF (each in its own session), netlist, SPEF, the SDC of each mode, the reserved-track, round-loop and port-model reports, and MANIFEST.txt naming the run and commit |
