@@ -80,6 +80,11 @@ close2  2      detailed                                   0            7 passes,
 close2  2      sign-off    +93.2   0    +5.4              0    18,130  closing run: lock and one clock pin
 tB      2      global      +95.6   0    +15.0   0                      key_valid_q off the trunk: 5,247 hold
 base21  1      sign-off    +113.3  0    +2.8              0    15,212  base rebuilt: same SHA-1 as rel101
+base22  1      sign-off    +113.3  0    +2.8              0    15,212  base rebuilt: same SHA-1 as rel101
+t22     2      tree        +37.6   0    +14.1                          trunk move, fine cfg_clk step: 4,962 hold
+t22     2      global      +96.0   0    +15.0   0                      key_valid_q 17.8 ps early; adopted
+close3  2      detailed                                   0            8 passes, 38.3 min, 28.4 GB
+close3  2      sign-off    +103.3  0    +6.8              0    18,139  only lock and two stale pending rows
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -159,3 +164,13 @@ base21  1      sign-off    +113.3  0    +2.8              0    15,212  base rebu
   excerpts. ``tB`` tried the move of registers off the tree's trunk nets
   on the same placement, through global route. ``base21`` is the base's rebuild
   from the same commit (make_signoff_3cc9ad9.rst).
+- ``t22`` is the trial of the move of trunk registers (TRUNK_REGISTERS)
+  with cfg_clk's finer last step (CFG_CLK_FINE_BALANCE), from synthesis
+  of 4eeec94's flow to global route (2lane_closing_run2.rst). Its
+  placement, tree and global route equal close3's.
+- ``close3`` is ``make signoff-2lane`` of 4eeec94 and ``close4``, the
+  derivative's closing run, that of 8924e92, which only removes close3's
+  two stale pending rows (2lane_closing_run2.rst). ``layout_2lane.png``,
+  ``congestion_2lane.png`` and ``timing_paths_2lane.txt`` are now close3's
+  excerpts. ``base22`` is the base's rebuild of 4eeec94
+  (make_signoff_4eeec94.rst).
