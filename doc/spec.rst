@@ -751,15 +751,16 @@ nodes per second at 0.85 GHz 33.7 M                  67 M
 cells at synthesis           45,658                  63,521
 flops at synthesis           9,026                   12,238
 cell area at synthesis       6,208 um2               8,726 um2
-placed cells, final          50,692                  69,074
-hold buffers, final          4,014                   5,029
+placed cells, final          50,692                  69,161
+hold buffers, final          4,014                   5,114
 power on the workload, TT    53.1 mW                 60.0 mW
 ============================ ======================= =========================
 
 The workload run of the testbench (seed 1) measured 6,464 cycles for 510
 nodes at two lanes, which is 12.7 cycles and 25.3 lane cycles per node.
 The final figures are those of release 1.0.1 for the base and of the
-derivative's closing run (runs/ "Two-lane derivative: closing run");
+derivative's closing run (runs/ "Two-lane derivative: second closing
+run");
 figures across the SRAMs are estimates.
 Synthesis is the release's, with the define as its only difference.
 
@@ -847,7 +848,11 @@ The clock structure carries over by query, for two lanes:
 
 - core_clk enters through its BUFx12 beside the pin. cfg_clk enters
   through delay buffers whose count the flow sets from the derivative's own
-  mean arrivals, until cfg_clk is less than 7 ps ahead of core_clk at FF.
+  mean arrivals, until cfg_clk is less than 7 ps ahead of core_clk at FF;
+  the last buffer's drive strength, or one more buffer, then brings it
+  nearest 5 ps behind core_clk at FF with SS within 25 ps
+  (``CFG_CLK_FINE_BALANCE``). In the closing run it lies 23.0 ps behind at
+  SS and 7.1 ps at FF.
 - The input port registers, the key gate and the two staging SRAMs hang on
   the input branch, which leads the core_clk mean by 12 to 28 ps at FF.
   Output port registers stay on the main tree at the mean, and both sets
@@ -861,8 +866,14 @@ The clock structure carries over by query, for two lanes:
   from the latest of the main tree and the lanes' gates at FF, as long as
   the input branch keeps its lead (``TREE_DELAY_TRIM``). This keeps the
   lanes and the main tree within about one buffer of each other at FF and
-  brought the core_clk mean from 411.5 ps to 305.4 ps at SS in the closing
-  run (185.9 ps at FF).
+  brought the core_clk mean from 411.5 ps to 299.5 ps at SS in the closing
+  run (182.4 ps at FF). There, lane 1's trees run 12.4 ps before lane 0's
+  at FF (20.6 ps at SS), one buffer apart.
+- A register that the tree builder hangs on a trunk net, one that also
+  drives clock buffers, moves to the output of the nearest buffer on that
+  net (``TRUNK_REGISTERS``); in the closing run this moved the input port
+  register key_valid_q, which the fence region had placed 60 um from its
+  trunk's driver.
 - The key register feeds the state of both lanes at KEY_LOAD. In the base its
   path into the lane carries the least hold slack (+2.8 ps at FF), because the
   key register launches from the early branch. Lane 1 lies further from the

@@ -19,18 +19,18 @@ loddon_itr,wire_length_um,512705
 loddon_itr_2lane,bench_lanes,2
 loddon_itr_2lane,bench_window_cycles,6464
 loddon_itr_2lane,bench_window_nodes,510
-loddon_itr_2lane,cell_area_um2,10500.8
+loddon_itr_2lane,cell_area_um2,10509.7
 loddon_itr_2lane,core_area_um2,36354.4
 loddon_itr_2lane,cycles_per_node,12.6745
 loddon_itr_2lane,die_area_um2,37651.5
 loddon_itr_2lane,excepted_endpoints,8
 loddon_itr_2lane,exceptions,7
-loddon_itr_2lane,hold_slack_ns,0.005356
+loddon_itr_2lane,hold_slack_ns,0.006838
 loddon_itr_2lane,lane_cycles_per_node,25.349
 loddon_itr_2lane,max_delays_ns,1.176
 loddon_itr_2lane,period_ns,1.176
-loddon_itr_2lane,power_mw,59.9542
-loddon_itr_2lane,setup_slack_ns,0.093187
+loddon_itr_2lane,power_mw,59.9652
+loddon_itr_2lane,setup_slack_ns,0.10328
 loddon_itr_2lane,synth_cells,63515
 loddon_itr_2lane,timed_endpoints,52588
-loddon_itr_2lane,wire_length_um,719833
+loddon_itr_2lane,wire_length_um,720146

@@ -23,10 +23,10 @@ timing.
 
 A two-lane derivative, `loddon_itr_2lane`, is built from the same
 repository as a second configuration. Its closing run passes every group
-but the lock and one register's clock, and it is not released (see
-"Two-lane derivative"). The base builds as released: its rebuild after
-the derivative's changes gives the same stage databases and final netlist
-as release 1.0.1 (runs/make_signoff_3cc9ad9.rst). The testbench has
+but the lock, which waits for the renewal of the locked bench, and it is
+not released (see "Two-lane derivative"). The base builds as released: its
+rebuild after the derivative's last flow change gives the same stage
+databases and final netlist as release 1.0.1 (runs/make_signoff_4eeec94.rst). The testbench has
 changed since the release (the watchdog at two lanes and the four-state
 check), so the lock group fails in a checkout beside the lock until the
 locked bench is renewed (see "Two-lane derivative").
@@ -105,32 +105,37 @@ cells after synthesis and 50,692 placed.
 configuration (signoff/loddon_itr_2lane.toml) judges flow variant `2lane`
 against its locked limits and shares the rest with the base
 (signoff/loddon_itr_common.toml). `make signoff-2lane` rebuilds it to GDS
-and views and runs `signoff` and the own checks on it. Its closing run is `make signoff-2lane` of 3cc9ad9 from a clean clone
-beside the lock (runs/2lane_closing_run.rst): SIGNOFF FAIL with 26 groups
-passing and two failing, the lock (tb/ awaits the renewal of the locked
-bench) and one register's clock (below). Every own check and the
-four-state simulation at two lanes pass, and its record row is in
-runs/signoff.csv. It is not released. The closure's diagnoses, the trial
-tA and the earlier passes are in runs/2lane_closure.rst,
-runs/2lane_first_pass.rst and runs/2lane_placement.rst.
+and views and runs `signoff` and the own checks on it. Its closing run,
+close4, is `make signoff-2lane SIGNOFF_ARGS=--record` of 8924e92 from a
+clean clone beside the lock (runs/2lane_closing_run2.rst): SIGNOFF FAIL
+with 27 groups passing and only the lock failing (tb/ awaits the renewal
+of the locked bench). Every own check and the four-state simulation at two
+lanes pass, and its record row is in runs/signoff.csv. It is not
+released. close4's flow equals that of close3 (4eeec94), whose figures
+the table gives; close3 failed the clocks group only on the two pending
+rows that its own fix had emptied, which 8924e92 removes. The first
+closing run (3cc9ad9, runs/2lane_closing_run.rst) failed one register's
+clock; the closure's diagnoses, the trials and the earlier passes are in
+runs/2lane_closure.rst, runs/2lane_first_pass.rst and
+runs/2lane_placement.rst.
 
-![Final layout of the derivative's closing run (3cc9ad9): cells coloured by unit, SRAMs dark, pins red](runs/layout_2lane.png)
+![Final layout of the derivative's closing run (close3, 4eeec94; close4 the same): cells coloured by unit, SRAMs dark, pins red](runs/layout_2lane.png)
 
 | figure | value | run |
 |---|---|---|
-| outline | 212.576 x 177.120 um (n = 1107), 37,651.46 um2, the locked goal; 45.0% at synthesis, 50.2% final | closing run |
-| cells | 63,515 synthesized; 69,074 placed after the trees and repair, 5,029 of them hold buffers (scan links 1,309, input ports 1,430, lanes 769, SRAM inputs 819, cfg and core copies 451, other 251) | closing run |
-| setup | +93.2 ps at SS, +235.3 at TT, +314.2 at FF, all on m_axi_wready into m_axi_wlast (an input port path) | closing run, sign-off |
-| hold | +5.4 ps at FF (key_q[86] into u_claims.read_q[0], a scan link), +15.3 at SS, +12.8 at TT | closing run, sign-off |
-| round loops | +513.3 ps (lane 0) and +490.9 ps (lane 1) at SS, no exception | closing run, make checks |
+| outline | 212.576 x 177.120 um (n = 1107), 37,651.46 um2, the locked goal; 45.0% at synthesis, 50.2% final | close3, sign-off |
+| cells | 63,515 synthesized; 69,161 placed after the trees and repair, 5,114 of them hold buffers (scan links 1,311, input ports 1,479, lanes 769, SRAM inputs 817, cfg and core copies 479, other 259) | close3, make checks |
+| setup | +103.3 ps at SS (u_axi.wr_error into u_job_ctrl.group_q[20]), +245.7 at TT and +322.9 at FF (m_axi_wready into m_axi_wlast) | close3, sign-off |
+| hold | +6.8 ps at FF (key_q[197] into hash_key[185], a scan link), +13.0 at SS, +11.1 at TT | close3, sign-off |
+| round loops | +511.5 ps (lane 0) and +509.4 ps (lane 1) at SS, no exception | close3, make checks |
 | throughput | 12.675 cycles per node (6,464 cycles for 510 nodes), 25.35 lane cycles per node, 67 M nodes/s | sign-off bench |
-| power, static drop | 59.95 mW on the workload at TT; 1.11% VDD, 1.19% VSS | closing run, sign-off |
-| slew | worst 280.5 ps at SS, 272.6 at TT, 278.5 at FF (limit 320) | closing run, sign-off |
-| clock | core_clk mean 305.4 ps at SS and 185.9 at FF (411.5 and 244.6 in pass2), skew 94.3 ps at SS; cfg_clk 22.8 ps behind core_clk at SS and 7.3 at FF | closing run, sign-off and make checks |
-| fence port | setup +380.8 ps in, +269.1 out at SS; hold +42.8 in, +40.6 out at FF, with the tracker at the west edge | closing run, own timer on sign-off's SPEF |
-| routing | 0 overflow; router violations 13,850, 2,091, 1,179, 61, 1, 1, 0 in 44.6 min (28.5 GB); 0 DRC | closing run |
-| own checks | all pass: reserved tracks, round loops, clocks, Vt, scan shift through 16 chains of 764 or 765 flops, key material in both lanes and both held copies, port hold (at least 30.8 ps in func at FF), port arrivals, hold groups, floorplan; four-state check at LANES = 2 | closing run |
-| function | bench 16 runs, coverage lines 100% and branches 99.54%, mutants 28 of 30, gate simulation of 12 runs on both netlists | closing run, sign-off |
+| power, static drop | 59.97 mW on the workload at TT; 1.11% VDD, 1.19% VSS | close3, sign-off |
+| slew | worst 286.7 ps at SS, 272.2 at TT, 274.3 at FF (limit 320); clock pins at most 48.6 ps at TT (limit 60) | close3, sign-off |
+| clock | core_clk mean 299.5 ps at SS and 182.4 at FF (305.4 and 185.9 in the first closing run); port registers within 48.9 ps of the mean at SS (limit 58.8); cfg_clk 23.0 ps behind core_clk at SS and 7.1 at FF (limit 30) | close3, sign-off and own timer |
+| fence port | setup +412.0 ps in, +281.8 out at SS; hold +54.2 in, +43.3 out at FF, with the tracker at the west edge | close3, own timer on sign-off's SPEF |
+| routing | 0 overflow; router violations 20,656, 2,551, 1,331, 94, 10, 4, 4, 0 in 38.3 min (28.4 GB); 0 DRC | close3 |
+| own checks | all pass: reserved tracks, round loops, clocks, Vt, scan shift through 16 chains of 764 or 765 flops, key material in both lanes and both held copies, port hold, port arrivals, hold groups, floorplan; four-state check at LANES = 2 | close3 |
+| function | bench 16 runs, coverage lines 100% and branches 99.54%, mutants 86.7% of 30 and 95.0% of 20 in control, gate simulation of 12 runs on both netlists | close3, sign-off |
 
 Open, with reasons:
 
@@ -149,19 +154,22 @@ Open, with reasons:
   placement, exceptions, constrained and sdc groups do not decide CI until
   the renewal. CI fails if a listed step passes, so the entries go with
   the renewal.
-- Clocks (tb/pending): one input port register, key_valid_q, hangs on a
-  trunk net of the input branch's tree, 60 um from its driver, so its
-  clock comes 62.4 ps before the mean at SS (limit 58.8) with 103.3 ps of
-  slew at TT (limit 60). A post-tree step that moves such registers to the
-  nearest buffer's output was tried through global route (trial tB: 17.7
-  ps before the mean, 28.8 ps of slew) and is not in the flow of the
-  closing run.
-- Hold at FF stays thin: +5.4 ps on a scan link from the key register. The
-  key register's place is set at FF only, and at SS its copy from hash_key
-  carries 28 ps of clock.
-- Level bank 1's SRAM clock arrives 20 ps after the main tree's mean at FF
-  through a long wire (169.3 ps of slew at its pin at SS, under no limit),
-  which costs the SRAM inputs about 200 more hold buffers than pass2.
+- Clocks: closed in close3. The first closing run's key_valid_q, which
+  the tree builder had hung on a trunk net of the input branch (62.4 ps
+  before the mean at SS, 103.3 ps of clock slew at TT), moves to the
+  nearest buffer's output after the tree (TRUNK_REGISTERS), and cfg_clk's
+  balance ends with a finer step (CFG_CLK_FINE_BALANCE).
+- Hold at FF stays thin: +6.8 ps on a scan link from the key register
+  into hash_key. The key register's place is set at FF only.
+- Lane 1's clock trees run 20.6 ps before lane 0's at SS (12.4 at FF):
+  with key_valid_q on a leaf, the trim of the tree's padding took one more
+  buffer from each lane and put lane 0's last back
+  (runs/2lane_closing_run2.rst, "Clock skew by group").
+- Level bank 1's SRAM clock comes through a long wire: in the first
+  closing run it arrived 20 ps after the main tree's mean at FF with
+  169.3 ps of slew at its pin at SS, and in close3 that pin sees 153.2 ps
+  at SS (own clock report), under no limit. The SRAM inputs take about 200
+  more hold buffers than in pass2 (817 in close3).
 - The router's first pass grows to 25 GB whatever the thread count (16.7
   GB at four threads and 17.5 GB at eight, at 20% of the pass), so the
   two configurations' detailed routes cannot run side by side on this
