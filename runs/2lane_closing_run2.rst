@@ -61,6 +61,31 @@ Runs
 - close4, the closing run: ``make signoff-2lane SIGNOFF_ARGS=--record`` of
   8924e92 from a new clean clone beside the lock (below, "Closing run").
 
+Closing run
+-----------
+
+close4, ``make signoff-2lane SIGNOFF_ARGS=--record`` of 8924e92, gave::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail files: 3 of 14 locked files are missing or changed: tb/loddon_itr_tb.sv, tb/run_xcheck.sh, tb/xcheck_tb.sv
+    figures: bench_window_cycles=6464 bench_window_nodes=510 bench_lanes=2 synth_cells=63515 die_area_um2=37651 core_area_um2=36354 cell_area_um2=10510 wire_length_um=7.2015e+05 power_mw=59.965 period_ns=1.176 setup_slack_ns=0.10328 hold_slack_ns=0.006838 timed_endpoints=52588 exceptions=7 excepted_endpoints=8 max_delays_ns=1.176 lane_cycles_per_node=25.349 cycles_per_node=12.675
+    SIGNOFF FAIL loddon_itr_2lane (not signed off): 27 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every group but the lock passes, clocks with 16 of 16 items; the lock
+waits for the renewal of the locked bench from 7f224f9 and e1934f7. The
+record row it wrote equals close3's (runs/signoff.csv), and its figures
+line equals close3's figure for figure. Its 1_synth, 2_floorplan, 3_place
+and 4_cts databases and its final netlist have close3's SHA-1s; the bytes
+of 5_1_grt.odb, 5_route.odb and 6_final.odb differ, but their DEFs, written
+from each database, are equal, its SPEF differs from close3's only in its
+date line, and every stage log equals close3's but for paths, times,
+memory and the databases' checksum line (router passes 20,656, 2,551,
+1,331, 94, 10, 4, 4, 0, in 37.0 min, 29.1 GB). Every own check (``make -k checks``) and
+the four-state simulation at LANES = 2 passed (``XCHECK PASS at LANES =
+2``); only the sign-off command's line is in the make's failed list, for
+the lock. Its hold-group and round-loop reports equal close3's. close4 took
+134.6 min (8,073 s).
+
 Figures
 -------
 

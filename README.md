@@ -176,9 +176,10 @@ Open, with reasons:
   machine (runs/2lane_closure.rst, "Router memory").
 - The lane regions and the band under them were set once and not tuned.
 - CI runs both configurations' flows side by side. In a clean clone beside
-  the lock, on aeddbca: 9 steps passed and the 2 listed misses failed on
-  the lock alone (their other groups passed), in 12.6 min (755 s), with a
-  trial running beside it. The landing's CI on 8a44274 had failed on those
+  the lock, on 4b82f2d: 9 steps passed and the 2 listed misses failed on
+  the lock alone (their other groups passed), in 14.1 min (847 s), with the
+  closing run's sign-off and checks running beside it (12.6 min on
+  aeddbca beside a trial). The landing's CI on 8a44274 had failed on those
   two steps (exit 2 after 620 s): the clone in which CI had been tried
   before lay where no lock is, so the lock group was not judged there.
 
