@@ -8,6 +8,7 @@ set -u
 work=${1:?usage: ci_misses_test.sh WORK_DIR}
 rm -rf "$work"
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
 cd "$(dirname "$0")"
 driver=$PWD/ci.sh
 status=0
