@@ -176,10 +176,9 @@ Open, with reasons:
   machine (runs/2lane_closure.rst, "Router memory").
 - The lane regions and the band under them were set once and not tuned.
 - CI runs both configurations' flows side by side. In a clean clone beside
-  the lock, on 4b82f2d: 9 steps passed and the 2 listed misses failed on
-  the lock alone (their other groups passed), in 14.1 min (847 s), with the
-  closing run's sign-off and checks running beside it (12.6 min on
-  aeddbca beside a trial). The landing's CI on 8a44274 had failed on those
+  the lock, on d70cb19: 9 steps passed and the 2 listed misses failed on
+  the lock alone (their other groups passed), in 11.9 min (715 s) on an
+  idle machine (14.1 min on 4b82f2d beside the closing run's checks). The landing's CI on 8a44274 had failed on those
   two steps (exit 2 after 620 s): the clone in which CI had been tried
   before lay where no lock is, so the lock group was not judged there.
 
