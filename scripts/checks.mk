@@ -225,8 +225,8 @@ check-bad-arrivals:
 	grep -q '^FAIL  reading the design' $(BAD_DIR)/port_arrival.rpt
 	@echo "check-bad-arrivals: the missing parasitics failed the report, as they must"
 
-# The CI driver's count of steps and its listed misses, on stand-in steps:
-# a listed step that passes, an unlisted step that fails and a missing step
-# must each fail it (scripts/ci_misses_test.sh).
+# The CI driver's count of steps, on stand-in steps: a failing early
+# sign-off run, another failing step and a missing step must each fail it
+# (scripts/ci_driver_test.sh).
 check-bad-ci:
-	scripts/ci_misses_test.sh $(BAD_DIR)/ci
+	scripts/ci_driver_test.sh $(BAD_DIR)/ci

@@ -139,21 +139,6 @@ runs/2lane_placement.rst.
 
 Open, with reasons:
 
-- Lock: tb/ differs from the locked bench by 7f224f9 (each test's
-  watchdog is a fixed part plus its hashing time divided by LANES, so that
-  the crossing run passes at two lanes) and e1934f7 (the four-state check
-  runs at the configuration's lane count and checks every control output
-  bit). `signoff lock` and the lock group of both configurations fail on
-  tb/loddon_itr_tb.sv, tb/run_xcheck.sh and tb/xcheck_tb.sv until the
-  locked bench is renewed from these commits. The sign-off command refuses
-  a pending row for the lock, in whole and early runs alike ("the lock
-  can't be left open"), so the item is not in tb/pending. CI's bench steps
-  leave the lock group out, and its two early sign-off steps, which judge
-  the lock and take no --only, are listed misses meanwhile (scripts/ci.sh,
-  "Listed misses"): they run and print every group's verdict, but their
-  placement, exceptions, constrained and sdc groups do not decide CI until
-  the renewal. CI fails if a listed step passes, so the entries go with
-  the renewal.
 - Clocks: closed in close3. The first closing run's key_valid_q, which
   the tree builder had hung on a trunk net of the input branch (62.4 ps
   before the mean at SS, 103.3 ps of clock slew at TT), moves to the
@@ -175,12 +160,6 @@ Open, with reasons:
   two configurations' detailed routes cannot run side by side on this
   machine (runs/2lane_closure.rst, "Router memory").
 - The lane regions and the band under them were set once and not tuned.
-- CI runs both configurations' flows side by side. In a clean clone beside
-  the lock, on d70cb19: 9 steps passed and the 2 listed misses failed on
-  the lock alone (their other groups passed), in 11.9 min (715 s) on an
-  idle machine (14.1 min on 4b82f2d beside the closing run's checks). The landing's CI on 8a44274 had failed on those
-  two steps (exit 2 after 620 s): the clone in which CI had been tried
-  before lay where no lock is, so the lock group was not judged there.
 
 ## Sign-off scope, hand-off and open items
 
@@ -252,7 +231,7 @@ Python 3 with pytest and pycryptodome (tests/requirements.txt), and rumur
 | command | what it does |
 |---|---|
 | `.ci/run` | installs the packages and runs the test command below |
-| `make ci` | test command: reference model tests, the base's bench, coverage and mutants through sign-off, the derivative's design and bench groups, the four-state check at one and two lanes, and for both configurations side by side the flow through placement, early sign-off on the placed database and the floorplan and scan checks; ends with `N passed, N listed misses, N failed` and fails unless every step but the listed misses passes (scripts/ci.sh) |
+| `make ci` | test command: reference model tests; sign-off's lock, design, bench, coverage and mutants groups on the base and its lock, design and bench groups on the derivative; the four-state check at one and two lanes; and for both configurations side by side the flow through placement, the early sign-off run on the placed database (`signoff run --early`) and the floorplan and scan checks. It ends with `N passed, N failed` and fails unless all 11 steps pass (scripts/ci.sh) |
 | `make model` | Murphi fence models with their fault variants (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in build/flow (the ECO stage runs before fill); a stage reruns only when the content of what it reads changed (flow/stamp.py) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty at SS, TT and FF (each in its own session), netlist, SPEF, the SDC of each mode, the reserved-track, round-loop and port-model reports, and MANIFEST.txt naming the run and commit |
