@@ -9,7 +9,7 @@ module itr_claim_window (
   input  logic [10:0] guard,
   input  logic        consume,                // the oldest claimed group is read or zeroed
   output logic        head_ready,             // the oldest claimed group may be read
-  output logic [39:0] claim_limit
+  output logic [40:0] claim_limit            // reaches 2^40 at a region's top
 );
 
   localparam int Depth = 16;
@@ -22,7 +22,7 @@ module itr_claim_window (
   logic [4:0]  read_q;
   logic [20:0] group_q;
   logic        all_claimed_q;
-  logic [39:0] claim_limit_q;
+  logic [40:0] claim_limit_q;
   logic [6:0]  digit_seven;
   logic        last_group;
   logic        window_full;
@@ -77,14 +77,14 @@ module itr_claim_window (
       read_q <= '0;
       group_q <= '0;
       all_claimed_q <= 1'b0;
-      claim_limit_q <= start_base;
+      claim_limit_q <= {1'b0, start_base};
     end else begin
       if (claim) begin
         deadline_q[write_q[3:0]] <= now_q + wait_q;
         write_q <= write_q + 5'd1;
         group_q <= group_q + 21'd1;
         all_claimed_q <= last_group;
-        claim_limit_q[39:9] <= claim_limit_q[39:9] + 31'd1;
+        claim_limit_q[40:9] <= claim_limit_q[40:9] + 32'd1;
       end
       if (mature) begin
         mature_q <= mature_q + 5'd1;

@@ -53,6 +53,7 @@ module itr_core #(
   output logic [3:0]   cmd_error_code,
   output logic         cmd_rejected,
   output logic         cmd_reject_toggle,
+  output logic [2:0]   event_toggle,
   output logic         key_valid_state,
   output logic         key_busy,
   output logic [63:0]  root,
@@ -65,7 +66,7 @@ module itr_core #(
   output logic [40:0]  job_region_end,
   output logic [3:0]   job_height,
   output logic         job_old_tree,
-  output logic [39:0]  claim_limit
+  output logic [40:0]  claim_limit
 );
 
   // JOB CONTROL
@@ -177,6 +178,7 @@ module itr_core #(
     .cmd_error_code    (cmd_error_code),
     .cmd_rejected      (cmd_rejected),
     .cmd_reject_toggle (cmd_reject_toggle),
+    .event_toggle      (event_toggle),
     .key_valid_state   (key_valid_state),
     .key_busy          (key_busy),
     .root              (root),

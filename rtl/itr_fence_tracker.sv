@@ -17,7 +17,7 @@ module itr_fence_tracker (
   input  logic [40:0] job_region_end,
   input  logic [3:0]  job_height,
   input  logic        job_old_tree,
-  input  logic [39:0] claim_limit,
+  input  logic [40:0] claim_limit,
 
   // CONFIGURATION DOMAIN
   input  logic        shadow_seq,
@@ -52,7 +52,7 @@ module itr_fence_tracker (
   logic [33:0] query_line_q;                  // address bits 39:6
   logic [39:0] base_q;
   logic [40:0] end_q;
-  logic [39:0] claim_q;
+  logic [40:0] claim_q;
   logic        running_q;
   logic        old_tree_q;
   logic        released_q;
@@ -69,7 +69,7 @@ module itr_fence_tracker (
       query_valid_q <= 1'b0;
       base_q <= 40'd0;
       end_q <= 41'd0;
-      claim_q <= 40'd0;
+      claim_q <= 41'd0;
       running_q <= 1'b0;
       old_tree_q <= 1'b0;
       released_q <= 1'b0;
@@ -98,7 +98,7 @@ module itr_fence_tracker (
   assign query_addr = {query_line_q, 6'd0};
   assign is_below = query_addr < base_q;
   assign is_above = {1'b0, query_addr} >= end_q;
-  assign is_claimed = query_addr < claim_q;
+  assign is_claimed = {1'b0, query_addr} < claim_q;
 
   always_comb begin
     if (is_below) begin

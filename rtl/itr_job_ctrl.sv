@@ -74,6 +74,7 @@ module itr_job_ctrl (
   output logic [3:0]   cmd_error_code,
   output logic         cmd_rejected,
   output logic         cmd_reject_toggle,
+  output logic [2:0]   event_toggle,          // [0] DONE, [1] ERROR, [2] KEY_VALID rose
   output logic         key_valid_state,
   output logic         key_busy,
   output logic [63:0]  root,
@@ -84,7 +85,7 @@ module itr_job_ctrl (
   output logic [40:0]  job_region_end,
   output logic [3:0]   job_height,
   output logic         job_old_tree,
-  output logic [39:0]  claim_limit
+  output logic [40:0]  claim_limit
 );
 
   localparam logic [3:0] CodeNone       = 4'd0;
@@ -531,6 +532,22 @@ module itr_job_ctrl (
     end
   end
 
+  // EVENT TOGGLES
+  // Each rise of DONE, ERROR or KEY_VALID flips a toggle. A level can fall
+  // again one core cycle after it rose, before any cfg_clk edge has seen it.
+  logic [2:0] event_level_q;
+  logic [2:0] event_toggle_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_level_q <= '0;
+      event_toggle_q <= '0;
+    end else begin
+      event_level_q <= {hash_key_ready, error_q, done_q};
+      event_toggle_q <= event_toggle_q ^ ({hash_key_ready, error_q, done_q} & ~event_level_q);
+    end
+  end
+
   // STATUS
   assign job_busy = state_q != StateIdle;
   assign job_done = done_q;
@@ -539,6 +556,7 @@ module itr_job_ctrl (
   assign cmd_error_code = cmd_error_code_q;
   assign cmd_rejected = cmd_rejected_q;
   assign cmd_reject_toggle = cmd_reject_toggle_q;
+  assign event_toggle = event_toggle_q;
   assign key_valid_state = hash_key_ready;
   assign key_busy = hash_key_busy;
   assign root = root_q;

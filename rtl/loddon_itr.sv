@@ -113,6 +113,7 @@ module loddon_itr #(
   logic [3:0]   job_error_code;
   logic [3:0]   cmd_error_code;
   logic         cmd_reject_toggle;
+  logic [2:0]   event_toggle;
   logic         key_valid_state;
   logic         key_busy;
   logic [63:0]  root;
@@ -123,7 +124,7 @@ module loddon_itr #(
   logic [40:0]  job_region_end;
   logic [3:0]   job_height;
   logic         job_old_tree;
-  logic [39:0]  claim_limit;
+  logic [40:0]  claim_limit;
 
   itr_regs #(
     .LANES (LANES)
@@ -166,6 +167,7 @@ module loddon_itr #(
     .job_error_code     (job_error_code),
     .cmd_error_code     (cmd_error_code),
     .cmd_reject_toggle  (cmd_reject_toggle),
+    .event_toggle       (event_toggle),
     .key_valid_state    (key_valid_state),
     .key_busy           (key_busy),
     .root               (root),
@@ -270,6 +272,7 @@ module loddon_itr #(
     .cmd_error_code    (cmd_error_code),
     .cmd_rejected      (),
     .cmd_reject_toggle (cmd_reject_toggle),
+    .event_toggle      (event_toggle),
     .key_valid_state   (key_valid_state),
     .key_busy          (key_busy),
     .root              (root),

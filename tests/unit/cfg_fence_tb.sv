@@ -21,7 +21,7 @@ module cfg_fence_tb;
   logic [40:0] job_region_end = '0;
   logic [3:0]  job_height = '0;
   logic        job_old_tree = 1'b0;
-  logic [39:0] claim_limit = '0;
+  logic [40:0] claim_limit = '0;
   logic        shadow_seq = 1'b0;
   logic [39:0] shadow_base = '0;
   logic [40:0] shadow_end = '0;
@@ -68,7 +68,7 @@ module cfg_fence_tb;
       return fence_above;
     end
     if (fence_active) begin
-      if (line < claim_limit) begin
+      if ({1'b0, line} < claim_limit) begin
         table_row = 2;
         return Wait;
       end
@@ -133,7 +133,7 @@ module cfg_fence_tb;
       job_region_base <= base;
       job_height <= 4'($urandom_range(0, 10));
       job_old_tree <= $urandom_range(0, 1);
-      claim_limit <= base + 40'($urandom_range(0, 64) * 512);
+      claim_limit <= {1'b0, base} + 41'($urandom_range(0, 64) * 512);
     end
     if ($urandom_range(0, 5) == 0) begin
       logic [39:0] base;

@@ -79,7 +79,9 @@ module cfg_regs_tb;
   logic [40:0]  job_region_end = '0;
   logic [3:0]   job_height = '0;
   logic         job_old_tree = 1'b0;
-  logic [39:0]  claim_limit = '0;
+  logic [40:0]  claim_limit = '0;
+  logic [2:0]   event_toggle = '0;
+  logic [2:0]   event_level = '0;
 
   logic         cmd_start;
   logic         cmd_abort;
@@ -142,6 +144,17 @@ module cfg_regs_tb;
     cmd_reject_toggle <= !cmd_reject_toggle;
   endtask
 
+  // Rises of DONE, ERROR and KEY_VALID flip their toggles a cycle later.
+  always @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      event_level <= '0;
+      event_toggle <= '0;
+    end else begin
+      event_level <= {key_valid_state, job_error, job_done};
+      event_toggle <= event_toggle ^ ({key_valid_state, job_error, job_done} & ~event_level);
+    end
+  end
+
   always @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       job_busy <= 1'b0;
@@ -180,7 +193,7 @@ module cfg_regs_tb;
       if (job_timer != 0) begin
         job_timer--;
         node_count <= node_count + 1;
-        claim_limit <= claim_limit + 40'd64;
+        claim_limit <= claim_limit + 41'd64;
         if (job_timer == 0) begin
           job_busy <= 1'b0;
           fence_active <= 1'b0;
@@ -217,7 +230,7 @@ module cfg_regs_tb;
           job_height <= cfg_height;
           job_region_end <= {1'b0, cfg_region_base} + (41'd64 << (3 * cfg_height));
           job_old_tree <= cfg_old_tree && !cfg_zero;
-          claim_limit <= cfg_region_base;
+          claim_limit <= {1'b0, cfg_region_base};
           job_timer = job_cycles;
         end
       end
@@ -640,7 +653,7 @@ module cfg_regs_tb;
       run_job(40'h12_0000_0000, 4'd2, 2'b10);
       begin
         // fence during the job: claimed WAIT, unclaimed OLD
-        wait (job_busy && claim_limit > 40'h12_0000_0800);
+        wait (job_busy && claim_limit > 41'h12_0000_0800);
         expect_verdict(40'h12_0000_0FC0, 2'b01, "unclaimed leaf with OLD_TREE");
         expect_verdict(40'h12_0000_0000, 2'b00, "claimed leaf");
         expect_verdict(40'h11_FFFF_FFC0, 2'b01, "below in a job");

@@ -57,6 +57,7 @@ module core_tb;
   logic [3:0]   cmd_error_code;
   logic         cmd_rejected;
   logic         cmd_reject_toggle;
+  logic [2:0]   event_toggle;
   logic         key_valid_state;
   logic         key_busy;
   logic [63:0]  root;
@@ -67,7 +68,7 @@ module core_tb;
   logic [40:0]  job_region_end;
   logic [3:0]   job_height;
   logic         job_old_tree;
-  logic [39:0]  claim_limit;
+  logic [40:0]  claim_limit;
 
   itr_core #(
     .LANES (LANES)
@@ -258,7 +259,7 @@ module core_tb;
   // CLAIM AND GUARD MONITOR
   // A claim shows in claim_limit in the cycle after it is made.
   longint claim_cycle [longint];
-  logic [39:0] last_limit;
+  logic [40:0] last_limit;
   logic        arvalid_d;
   logic        awvalid_d;
   int          guard_checked = 0;
@@ -269,9 +270,9 @@ module core_tb;
     arvalid_d <= m_axi_arvalid && !m_axi_arready;
     awvalid_d <= m_axi_awvalid && !m_axi_awready;
     if (rst_n && fence_active && claim_limit != last_limit) begin
-      if (claim_limit == last_limit + 40'd512) begin
+      if (claim_limit == last_limit + 41'd512) begin
         claim_cycle[longint'(last_limit)] = cycle - 1;
-      end else if (claim_limit != job_region_base) begin
+      end else if (claim_limit != {1'b0, job_region_base}) begin
         $error("claim limit jumped from %h to %h", last_limit, claim_limit);
         errors++;
       end
