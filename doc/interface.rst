@@ -78,7 +78,10 @@ A configuration reset alone:
 No command or event is created by the end of either reset. Commands cross
 from cfg_clk to core_clk, and events from core_clk to cfg_clk, as toggles.
 While either domain is in reset, the receiving side copies the sending side's
-toggle instead of comparing with it.
+toggle instead of comparing with it. A command whose toggle has not reached
+the core when either reset begins is therefore dropped, and only a START's
+two-cycle BUSY flag shows (STATUS.BUSY reads 1 for two cfg_clk cycles after
+the START write).
 
 AXI4 master (south edge)
 ------------------------
@@ -206,8 +209,9 @@ key_valid        in    1      both shares are valid
 ================ ===== ====== =====================================================
 
 CTRL.KEY_LOAD samples both shares in the core cycle in which the command is
-executed. If ``key_valid`` is low in that cycle, the command is rejected with
-CMD_ERROR = KEY_INVALID and the key state does not change.
+executed. If ``key_valid`` is low in that cycle, the command is rejected and
+the key state does not change. The code that it reports is given under Error
+codes.
 
 AXI4-Lite slave (north edge, cfg_clk)
 -------------------------------------
@@ -238,7 +242,8 @@ irq              out   1      IRQ_STATUS AND IRQ_ENABLE is not zero
 - One write and one read are handled at a time. A write is taken when both
   AW and W have arrived, in the same cycle or apart; its B follows in the
   next cycle. A read's R follows in the cycle after AR.
-- Byte strobes apply to every read-write register.
+- Byte strobes apply to every writable register, so a CTRL command or an
+  IRQ_STATUS clear needs WSTRB[0].
 - An address that names no register reads 0, and a write to it is ignored.
   Bits 1:0 of the address are ignored.
 - A read and a write in the same cycle are both taken; the read returns the
@@ -334,9 +339,10 @@ code name        field     cause
 10   KEY_INVALID CMD_ERROR KEY_LOAD with key_valid low
 ==== =========== ========= ==================================================
 
-CMD_ERROR holds the reason of the last rejected command and is cleared by the
-next accepted START, ABORT, KEY_LOAD or KEY_CLEAR. RELEASE and an ABORT while
-idle leave it as it is. A rejected command changes nothing else.
+BUSY takes precedence over NO_KEY and KEY_INVALID. CMD_ERROR holds the
+reason of the last rejected command and is cleared by the next accepted
+START, ABORT, KEY_LOAD or KEY_CLEAR. RELEASE and an ABORT while idle leave it
+as it is. A rejected command changes nothing else.
 
 Commands
 ~~~~~~~~
@@ -344,42 +350,54 @@ Commands
 A write to CTRL with several command bits set executes only the first of
 KEY_CLEAR, ABORT, START, KEY_LOAD, RELEASE that is set. Commands take effect
 in the order of their writes' B responses, each within 4 core_clk cycles of
-its B response.
+the first core_clk cycle in which its BVALID is high.
 
-============ ================== ===============================================
-command      state              outcome
-============ ================== ===============================================
-START        idle, key loaded   job starts: BUSY, configuration copied
-START        job or key load    rejected, BUSY
-START        no key             rejected, NO_KEY
-ABORT        job running        stop issuing, drain outstanding transfers, then ERROR with ABORTED
-ABORT        idle               ignored
-RELEASE      DONE               released state set; the region answers NEW
-RELEASE      otherwise          ignored
-KEY_LOAD     idle               key sampled, key load runs (KEY_BUSY), then KEY_VALID and IRQ KEY_DONE
-KEY_LOAD     job or key load    rejected, BUSY
-KEY_CLEAR    any                key, held states and lanes cleared at once; released state cleared
-KEY_CLEAR    job running        also: no further digest or write is issued, outstanding transfers drain, then ERROR with KEY_CLEARED
-============ ================== ===============================================
+============ ==================== ===============================================
+command      state                outcome
+============ ==================== ===============================================
+START        idle, key loaded     job starts: BUSY, configuration copied
+START        job or key load      rejected, BUSY
+START        idle, no key         rejected, NO_KEY
+ABORT        job running          stop issuing, drain outstanding transfers, then ERROR with ABORTED
+ABORT        idle                 ignored
+RELEASE      DONE                 released state set; the region answers NEW
+RELEASE      otherwise            ignored
+KEY_LOAD     idle, key_valid high key sampled, key load runs (KEY_BUSY), then KEY_VALID and IRQ KEY_DONE. KEY_VALID rises at most 64 core_clk cycles after KEY_LOAD executes.
+KEY_LOAD     idle, key_valid low  rejected, KEY_INVALID
+KEY_LOAD     job or key load      rejected, BUSY
+KEY_CLEAR    any                  key, held states and lanes cleared at once; released state cleared
+KEY_CLEAR    job running          also: no further digest or write is issued, outstanding transfers drain, then ERROR with KEY_CLEARED
+============ ==================== ===============================================
 
 A job. At START the job copies MODE, REGION_BASE, TREE_HEIGHT, LEVEL_BASE[1]
 to LEVEL_BASE[H] and FENCE_GUARD; later writes to them do not affect it. The
 job first checks height, alignment and ranges in at most 64 cycles, and ends
 in ERROR without any memory access if a check fails. When several checks
 fail, the first of HEIGHT, ALIGN and RANGE is reported. The RANGE check
-covers the region and the node arrays of levels 1 to H only. In a zeroing job, and
-while the job-open state is set, OLD_TREE is taken as clear. The job completes when the top node's digest is in
-ROOT and every write has its B response; STATUS then reads DONE and IRQ DONE
-is raised.
+covers the region and the node arrays of levels 1 to H only. In a zeroing
+job, and while the job-open state is set, OLD_TREE is taken as clear.
+
+An ABORT or KEY_CLEAR during the checks ends the job in ERROR with ABORTED
+or KEY_CLEARED before it passes, unless a check has already failed, in which
+case that check's code is reported. The saved region, the job-open state and
+the released state stay as they were, except that KEY_CLEAR still clears the
+released state.
+
+The job completes when the top node's digest is in ROOT and every write has
+its B response; STATUS then reads DONE and IRQ DONE is raised. DONE, or ERROR
+after a stop, rises within 100 core_clk cycles of the job's last read beat or
+write response, or of the stop when nothing is outstanding.
 
 Errors. On a read or write error, ABORT or KEY_CLEAR, the master stops
 issuing, waits for every outstanding read beat and write response, then ends
 the job with ERROR. The first cause is reported. No read or write address is
-first offered more than 4 cycles after the error response or the command.
+first offered more than 4 core_clk cycles after the error response or the
+command's B response (its first core_clk cycle with BVALID high).
 
 Interrupts. IRQ_STATUS bits are set when DONE, ERROR or KEY_VALID rises, or
 when a command is rejected, and stay set until written with one. An event
-that happens while the configuration domain is in reset sets no bit.
+in the cfg_clk cycle of a write that clears its bit leaves the bit set. An
+event that happens while the configuration domain is in reset sets no bit.
 ``irq`` is IRQ_STATUS AND IRQ_ENABLE reduced by OR, from a flop on cfg_clk.
 
 Throughput and latency

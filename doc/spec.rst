@@ -113,9 +113,10 @@ at the port and combined on entry, so the key is key_share0 XOR key_share1
 with key byte 0 in bits 7:0.
 
 An accepted KEY_LOAD samples the combined key and runs the two prefix
-permutations on every lane at once, in about 50 core cycles. Each lane then
-writes S into its own held copy. With more than one lane, a shared copy would
-send 1,600 nets across every lane boundary, so each lane keeps its own.
+permutations in turn, on every lane at once. Each lane then writes S into its
+own held copy. The time until KEY_VALID rises is bounded in the Loddon-ITR
+interface note (Commands). With more than one lane, a shared copy would send
+1,600 nets across every lane boundary, so each lane keeps its own.
 
 No key material may stay in an idle lane, because the permutation is
 invertible and a lane state that is shifted out gives S.
@@ -261,7 +262,9 @@ cause.
 
 The checks at START take at most 64 core cycles. A job that fails them
 makes no memory access and leaves the fence's saved region and job-open
-state as they were.
+state as they were. The outcome of an ABORT or KEY_CLEAR during the checks,
+and the time from the last response to DONE or ERROR, are given in the
+Loddon-ITR interface note (Commands).
 
 Memories
 --------
@@ -467,8 +470,9 @@ between the domains is a timed single-cycle path of 1,176 ps and carries no
 exception.
 
 - Commands cross from cfg_clk to core_clk as a toggle with a 3-bit code held
-  stable beside it. The core executes each within 4 core cycles of its write's
-  B response.
+  stable beside it. The command receiver turns a new toggle into a pulse of
+  one core cycle, and the job controller acts on it in the next cycle. The
+  bound at the ports is given in the Loddon-ITR interface note (Commands).
 - Events cross from core_clk to cfg_clk by edge detection of core levels. The
   rises of DONE, ERROR and KEY_VALID set IRQ_STATUS bits, and toggles mark a
   rejected command and a job that passed its checks. The second toggle writes
@@ -483,9 +487,10 @@ exception.
 
 While either domain is in reset, each receiving side copies the sending side's
 toggle or level instead of comparing with it. The start or end of a reset
-therefore never creates a command or an event. A command whose toggle has not
-reached the core when either reset begins is dropped without trace. An event
-during a configuration reset sets no IRQ_STATUS bit, but STATUS still shows it.
+therefore never creates a command or an event. What a reset does to a
+command still crossing is given in the Loddon-ITR interface note (Clocks and
+resets). An event during a configuration reset sets no IRQ_STATUS bit, but
+STATUS still shows it.
 
 Resets
 ------
