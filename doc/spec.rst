@@ -312,7 +312,8 @@ compares them and registers the verdict, which is on the port in cycle t + 2.
 The fence state is made of:
 
 - the region base and end (base + 64 x 8^H, 41 bits),
-- the claim limit,
+- the claim limit, 41 bits like the end, which it reaches after the last
+  claim,
 - the job's OLD_TREE and whether a job is walking,
 - the released flag, FENCE_BELOW and FENCE_ABOVE from the configuration
   domain.
@@ -473,9 +474,13 @@ exception.
   stable beside it. The command receiver turns a new toggle into a pulse of
   one core cycle, and the job controller acts on it in the next cycle. The
   bound at the ports is given in the Loddon-ITR interface note (Commands).
-- Events cross from core_clk to cfg_clk by edge detection of core levels. The
-  rises of DONE, ERROR and KEY_VALID set IRQ_STATUS bits, and toggles mark a
-  rejected command and a job that passed its checks. The second toggle writes
+- Events cross from core_clk to cfg_clk as toggles. The job controller flips
+  a toggle one core cycle after each rise of DONE, ERROR and KEY_VALID, and
+  at each rejected command and each job that passed its checks. The
+  configuration domain compares every toggle with its own copy at each
+  cfg_clk edge, so a level that is high for a single core cycle still sets its
+  IRQ_STATUS bit. The bit is set 2 or 3 core_clk cycles after its level
+  rises, and ``irq`` follows one cfg_clk cycle later. The job toggle writes
   the saved region and sets job-open, even during a configuration reset.
 - The core reads the configuration registers directly and copies them at
   START. The configuration domain reads STATUS, ERROR_CODE, ROOT and
@@ -486,7 +491,7 @@ exception.
   right after START therefore never reads 0 while the command crosses.
 
 While either domain is in reset, each receiving side copies the sending side's
-toggle or level instead of comparing with it. The start or end of a reset
+toggle instead of comparing with it. The start or end of a reset
 therefore never creates a command or an event. What a reset does to a
 command still crossing is given in the Loddon-ITR interface note (Clocks and
 resets). An event during a configuration reset sets no IRQ_STATUS bit, but
