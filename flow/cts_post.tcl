@@ -604,6 +604,20 @@ proc ::group_arrivals {patterns} {
   }
   return $result
 }
+set ::key_delay_drives {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+proc ::add_key_delay {gate drive name} {
+  set location [$gate getLocation]
+  set gate_name [string map {\\ {}} [$gate getName]]
+  insert_buffer -buffer_cell $drive -load_pins [get_pins $gate_name/CLK] -buffer_name $name \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  estimate_parasitics -placement
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "cts: no driver on the key gate's clock after inserting $name"
+}
 if {[info exists ::env(KEY_CLOCK_MIDPOINT)] && $::env(KEY_CLOCK_MIDPOINT)} {
   set key_gate_inst [lindex [::clock_gates *u_key_gate.u_icg] 0]
   set key_gate [string map {\\ {}} [$key_gate_inst getName]]
@@ -650,11 +664,42 @@ if {[info exists ::env(KEY_CLOCK_MIDPOINT)] && $::env(KEY_CLOCK_MIDPOINT)} {
     if {$step == 6} {
       error "cts: the key register is still [expr {$midpoint - [dict get $arrivals key]}] ps ahead of its midpoint after $step delay buffers"
     }
-    set location [$key_gate_inst getLocation]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $key_gate/CLK] \
-      -buffer_name core_clk_key_delay_$step \
-      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
-    estimate_parasitics -placement
+
+    # Each drive strength of the delay buffer is tried, and the one that
+    # leaves the key register nearest its midpoint is kept.
+    set choices {}
+    foreach drive $::key_delay_drives {
+      set added [::add_key_delay $key_gate_inst $drive core_clk_key_trial]
+      set trial [::group_arrivals $patterns]
+      set trial_midpoint [expr {([dict get $trial hash_key] + [dict get $trial state]) / 2}]
+      set offset [expr {[dict get $trial key] - $trial_midpoint}]
+      puts [format "cts: key delay buffer %s: key register %.1f ps from its midpoint at FF" $drive $offset]
+      lappend choices [list [expr {abs($offset)}] $drive $offset]
+      ::remove_clock_buffer $added
+      estimate_parasitics -placement
+    }
+    lassign [lindex [lsort -real -index 0 $choices] 0] cost drive offset
+
+    # Where every drive overshoots, the key register stays at whichever of
+    # the two positions around the midpoint is nearer. In the derivative's
+    # run of 5661d86 one BUFx4 moved it from 10.8 ps ahead to 12.6 ps
+    # behind, and the late branch above took that buffer out again.
+    set ahead [expr {$midpoint - [dict get $arrivals key]}]
+    if {$offset > 8 && $ahead <= $offset} {
+      if {$ahead > 16} {
+        error "cts: the key register is $ahead ps ahead of its midpoint and $offset ps behind it with one more delay buffer"
+      }
+      puts [format "cts: key register kept %.1f ps ahead of its midpoint; a delay buffer would leave it %.1f ps behind" $ahead $offset]
+      break
+    }
+    ::add_key_delay $key_gate_inst $drive core_clk_key_delay_$step
+    puts [format "cts: key delay buffer %s added, %.1f ps from the midpoint" $drive $offset]
+    if {$offset > 8} {
+      if {$offset > 16} {
+        error "cts: the key register is $offset ps behind its midpoint after its last delay buffer, $ahead ps ahead before it"
+      }
+      break
+    }
   }
 }
 
