@@ -74,7 +74,9 @@ module itr_job_ctrl (
   output logic [3:0]   cmd_error_code,
   output logic         cmd_rejected,
   output logic         cmd_reject_toggle,
-  output logic [2:0]   event_toggle,          // [0] DONE, [1] ERROR, [2] KEY_VALID rose
+  output logic         done_toggle,
+  output logic         error_toggle,
+  output logic         key_toggle,
   output logic         key_valid_state,
   output logic         key_busy,
   output logic [63:0]  root,
@@ -535,16 +537,28 @@ module itr_job_ctrl (
   // EVENT TOGGLES
   // Each rise of DONE, ERROR or KEY_VALID flips a toggle. A level can fall
   // again one core cycle after it rose, before any cfg_clk edge has seen it.
-  logic [2:0] event_level_q;
-  logic [2:0] event_toggle_q;
+  logic done_last_q;
+  logic error_last_q;
+  logic key_last_q;
+  logic done_toggle_q;
+  logic error_toggle_q;
+  logic key_toggle_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_level_q <= '0;
-      event_toggle_q <= '0;
+      done_last_q <= 1'b0;
+      error_last_q <= 1'b0;
+      key_last_q <= 1'b0;
+      done_toggle_q <= 1'b0;
+      error_toggle_q <= 1'b0;
+      key_toggle_q <= 1'b0;
     end else begin
-      event_level_q <= {hash_key_ready, error_q, done_q};
-      event_toggle_q <= event_toggle_q ^ ({hash_key_ready, error_q, done_q} & ~event_level_q);
+      done_last_q <= done_q;
+      error_last_q <= error_q;
+      key_last_q <= hash_key_ready;
+      done_toggle_q <= done_toggle_q ^ (done_q && !done_last_q);
+      error_toggle_q <= error_toggle_q ^ (error_q && !error_last_q);
+      key_toggle_q <= key_toggle_q ^ (hash_key_ready && !key_last_q);
     end
   end
 
@@ -556,7 +570,9 @@ module itr_job_ctrl (
   assign cmd_error_code = cmd_error_code_q;
   assign cmd_rejected = cmd_rejected_q;
   assign cmd_reject_toggle = cmd_reject_toggle_q;
-  assign event_toggle = event_toggle_q;
+  assign done_toggle = done_toggle_q;
+  assign error_toggle = error_toggle_q;
+  assign key_toggle = key_toggle_q;
   assign key_valid_state = hash_key_ready;
   assign key_busy = hash_key_busy;
   assign root = root_q;

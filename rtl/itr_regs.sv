@@ -48,7 +48,9 @@ module itr_regs #(
   input  logic [3:0]   job_error_code,
   input  logic [3:0]   cmd_error_code,
   input  logic         cmd_reject_toggle,
-  input  logic [2:0]   event_toggle,          // [0] DONE, [1] ERROR, [2] KEY_VALID rose
+  input  logic         done_toggle,
+  input  logic         error_toggle,
+  input  logic         key_toggle,
   input  logic         key_valid_state,
   input  logic         key_busy,
   input  logic [63:0]  root,
@@ -286,7 +288,9 @@ module itr_regs #(
   // core side is judged by the delayed reset, which covers exactly the cycles
   // in which core flops show reset values.
   logic events_blocked;
-  logic [2:0] event_seen_q;
+  logic done_seen_q;
+  logic error_seen_q;
+  logic key_seen_q;
   logic reject_seen_q;
   logic seq_seen_q;
   logic [39:0] shadow_base_q;
@@ -297,12 +301,16 @@ module itr_regs #(
 
   assign events_blocked = !core_rst_n_delayed;
   assign start_seen = !events_blocked && (job_seq_toggle != seq_seen_q);
-  assign events[2:0] = events_blocked ? 3'd0 : (event_toggle ^ event_seen_q);
+  assign events[0] = !events_blocked && (done_toggle != done_seen_q);
+  assign events[1] = !events_blocked && (error_toggle != error_seen_q);
+  assign events[2] = !events_blocked && (key_toggle != key_seen_q);
   assign events[3] = !events_blocked && (cmd_reject_toggle != reject_seen_q);
 
   // Every seen flop follows its toggle in reset and out of it alike.
   always_ff @(posedge clk) begin
-    event_seen_q <= event_toggle;
+    done_seen_q <= done_toggle;
+    error_seen_q <= error_toggle;
+    key_seen_q <= key_toggle;
     reject_seen_q <= cmd_reject_toggle;
     seq_seen_q <= job_seq_toggle;
   end

@@ -113,7 +113,9 @@ module loddon_itr #(
   logic [3:0]   job_error_code;
   logic [3:0]   cmd_error_code;
   logic         cmd_reject_toggle;
-  logic [2:0]   event_toggle;
+  logic         done_toggle;
+  logic         error_toggle;
+  logic         key_toggle;
   logic         key_valid_state;
   logic         key_busy;
   logic [63:0]  root;
@@ -167,7 +169,9 @@ module loddon_itr #(
     .job_error_code     (job_error_code),
     .cmd_error_code     (cmd_error_code),
     .cmd_reject_toggle  (cmd_reject_toggle),
-    .event_toggle       (event_toggle),
+    .done_toggle        (done_toggle),
+    .error_toggle       (error_toggle),
+    .key_toggle         (key_toggle),
     .key_valid_state    (key_valid_state),
     .key_busy           (key_busy),
     .root               (root),
@@ -272,7 +276,9 @@ module loddon_itr #(
     .cmd_error_code    (cmd_error_code),
     .cmd_rejected      (),
     .cmd_reject_toggle (cmd_reject_toggle),
-    .event_toggle      (event_toggle),
+    .done_toggle       (done_toggle),
+    .error_toggle      (error_toggle),
+    .key_toggle        (key_toggle),
     .key_valid_state   (key_valid_state),
     .key_busy          (key_busy),
     .root              (root),

@@ -80,7 +80,9 @@ module cfg_regs_tb;
   logic [3:0]   job_height = '0;
   logic         job_old_tree = 1'b0;
   logic [40:0]  claim_limit = '0;
-  logic [2:0]   event_toggle = '0;
+  logic         done_toggle = 1'b0;
+  logic         error_toggle = 1'b0;
+  logic         key_toggle = 1'b0;
   logic [2:0]   event_level = '0;
 
   logic         cmd_start;
@@ -148,10 +150,11 @@ module cfg_regs_tb;
   always @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       event_level <= '0;
-      event_toggle <= '0;
+      {key_toggle, error_toggle, done_toggle} <= '0;
     end else begin
       event_level <= {key_valid_state, job_error, job_done};
-      event_toggle <= event_toggle ^ ({key_valid_state, job_error, job_done} & ~event_level);
+      {key_toggle, error_toggle, done_toggle} <= {key_toggle, error_toggle, done_toggle}
+                                               ^ ({key_valid_state, job_error, job_done} & ~event_level);
     end
   end
 
