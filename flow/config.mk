@@ -71,6 +71,19 @@ export INPUT_BRANCH_SLOW_MAX_PS = 50
 export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
 
+# The key register's clock is set between its sources' and the lanes'
+# (cts_post.tcl). The derivative's first pass left 0.7 ps of hold at FF on
+# the key register's copy into lane 0's state, and the base's run of 5661d86
+# 0.6 ps on the same copy.
+export KEY_CLOCK_MIDPOINT = 1
+
+# Registers that the tree builder hangs on a trunk net move to the nearest
+# buffer's output (cts_post.tcl). The input port register key_valid_q sat on
+# the input branch's trunk in the derivative's closing run of 3cc9ad9, 62.4
+# ps before the mean at SS (limit 58.8) with 103.3 ps of clock slew at TT
+# (limit 60), and in the base's run of 5661d86, 84.6 ps before the mean.
+export TRUNK_REGISTERS = 1
+
 # REPAIR MARGINS
 # Repair before routing works on estimated wires; the router's longer wires
 # put 100 pins of route1 up to 41 ps over the 320 ps slew limit, so slew and
@@ -108,11 +121,6 @@ export CORE_AREA = 1.080 2.160 211.464 174.960
 export LANE_REGIONS = 20.0 72.0 90.0 162.0 92.0 72.0 162.0 162.0
 export FENCE_REGION = 2.0 142.0 20.0 172.0
 
-# The key register's clock is set between its sources' and the lanes'
-# (cts_post.tcl): the first pass left 0.7 ps of hold at FF on its copy into
-# lane 0's state.
-export KEY_CLOCK_MIDPOINT = 1
-
 # The tree builder's padding, sized for the key register's branch before
 # that branch moves to the entry, is trimmed after the tree (cts_post.tcl).
 # In pass2 it held the main tree behind five delay buffers and the lanes'
@@ -124,12 +132,6 @@ export TREE_DELAY_TRIM = 1
 # the worst net, a 40-load select net in lane 1 on a BUFx10 (251 ps at
 # global route, 329 ps routed). Slew is repaired with 30% to spare.
 export SLEW_MARGIN = 30
-
-# Registers that the tree builder hangs on a trunk net move to the nearest
-# buffer's output (cts_post.tcl). In the closing run of 3cc9ad9 the input
-# port register key_valid_q sat on the input branch's trunk, 62.4 ps before
-# the mean at SS (limit 58.8) with 103.3 ps of clock slew at TT (limit 60).
-export TRUNK_REGISTERS = 1
 
 # cfg_clk's balance ends with a finer step than one BUFx4, aiming 5 ps behind
 # core_clk at FF, where that run ended (cts_post.tcl).
