@@ -85,6 +85,11 @@ t22     2      tree        +37.6   0    +14.1                          trunk mov
 t22     2      global      +96.0   0    +15.0   0                      key_valid_q 17.8 ps early; adopted
 close3  2      detailed                                   0            8 passes, 38.3 min, 28.4 GB
 close3  2      sign-off    +103.3  0    +6.8              0    18,139  only lock and two stale pending rows
+t23     1      sign-off    +98.6   0    +0.6              0    15,188  mended RTL: key_valid_q on a trunk
+rel2b   1      detailed                                   0            8 passes, 31 min running, 24.3 GB
+rel2b   1      sign-off    +78.3   0    +4.0              0    15,181  SIGNOFF PASS, release 1.0.2
+rel2l   2      detailed                                   0            8 passes, 35.7 min, 29.3 GB
+rel2l   2      sign-off    +73.1   0    +6.0              0    18,100  SIGNOFF PASS, derivative closing run
 ======  =====  ==========  ======  ===  ======  ========  ===  ======  ======================================
 
 - place2's overflow comes from a global route before the tree, with the
@@ -174,3 +179,10 @@ close3  2      sign-off    +103.3  0    +6.8              0    18,139  only lock
   ``congestion_2lane.png`` and ``timing_paths_2lane.txt`` are now close3's
   excerpts. ``base22`` is the base's rebuild of 4eeec94
   (make_signoff_4eeec94.rst).
+- ``t23`` is the base's trial of the mended RTL (5661d86), ``make signoff``
+  without the record, and ``rel2b`` and ``rel2l`` are the closing runs of
+  the mend, ``make signoff`` of 5290e95 and ``make signoff-2lane`` of
+  3d7e03f (rtl_mend_runs.rst). ``layout.png`` and ``layout_2lane.png`` are
+  now their final layouts, and ``timing_paths.txt``,
+  ``timing_paths_2lane.txt``, ``congestion.png`` and
+  ``congestion_2lane.png`` their excerpts.
