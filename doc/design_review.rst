@@ -356,7 +356,14 @@ Mutant survivors
 Sign-off's mutation check catches 27 of 30 mutants over all modules (26
 without the extra bench, as at a release) and 19 of 20 in control logic,
 above its bars. We worked each survivor through the
-RTL and ran hand-mutated copies of it against the bench.
+RTL and ran hand-mutated copies of it against the bench. The draws of
+the closing runs of the mended RTL (make signoff of 5290e95 and make
+signoff-2lane of 3d7e03f) leave survivors 19, 24, 27 and 98 in the base,
+described as above, and 19, 24 and 97 (the grant fault of 98) in the
+derivative, whose draw of 27 (a level field bit in another write-back
+entry) the extra bench catches. The fault caught only by the extra
+bench is numbered 11 there and clears the loader's parent indices in every
+cycle, the whole of what mutant 12 clears in bit 4.
 
 .. list-table::
    :header-rows: 1

@@ -42,23 +42,23 @@ Clocks
   setup, hold and clock-to-output figure counts from the edge at the clock
   port. The mean rising arrival at the registers, from the port, as the
   models' own sessions measured it (no driver on the port) was
-  331.7 ps for ``core_clk`` and 338.7 ps for ``cfg_clk`` at SS, 248.3 and
-  249.8 at TT, and 200.5 and 197.6 at FF (``*_clock_arrival.txt``
-  among the views, from the make signoff run of 7ccaa52).
+  324.8 ps for ``core_clk`` and 339.9 ps for ``cfg_clk`` at SS, 242.8 and
+  251.0 at TT, and 195.7 and 198.7 at FF (``*_clock_arrival.txt``
+  among the views, from the make signoff run of 5290e95, release 1.0.2).
   The top level balances its own registers against these figures.
 - Each clock port drives a single cell input: ``core_clk`` a BUFx12 beside
   its pin, ``cfg_clk`` the first of the buffers that delay its tree. The
   balance of the two trees therefore hardly depends on the top level's
-  drivers: in the make signoff run of 7ccaa52 ``core_clk``'s registers are
-  reached 7.0 ps earlier than ``cfg_clk``'s at SS with an ideal edge at
-  both ports (the model sessions) and 5.6 ps earlier with BUFx4 drivers
-  (sign-off), where the make signoff run of 19b2f78 gave 25.7 and 3.5 ps,
-  its core_clk port loading 17.7 fF. The top level still checks the
+  drivers: in the make signoff run of 5290e95 ``core_clk``'s registers are
+  reached 15.1 ps earlier than ``cfg_clk``'s at SS with an ideal edge at
+  both ports and 13.8 ps earlier with BUFx4 drivers (``make checks``), where
+  the make signoff run of 19b2f78 gave 25.7 and 3.5 ps, its core_clk port
+  loading 17.7 fF. The top level still checks the
   difference of the two mean arrivals (at most 30 ps at SS and FF) with its
   own drivers. The scalar clock-tree figures of the models do not follow
   the driver's slew.
 - The registers that capture an input port on ``core_clk`` are clocked
-  ahead of the block's mean arrival (about 18 ps at FF and 30 ps at SS),
+  ahead of the block's mean arrival (about 25 ps at FF and 45 ps at SS),
   which the port budgets count from; the registers that drive output ports
   are clocked at the mean. Both are within 58.8 ps of it at every corner.
 
@@ -70,22 +70,23 @@ registers, as the constraints give them. Every input port path keeps hold
 margin above its budget's minimum of 0, for the top level's own skew into
 the ports. The block's flow repairs input hold against data 20 ps earlier
 than the budget, so the margin does not depend on its wire estimates. In
-the make signoff run of 7ccaa52 the least hold slack of each group was:
+the make signoff run of 5290e95 (release 1.0.2) the least hold slack of
+each group was:
 
 ================ ========= ========= =========
 port group       SS, func  FF, func  FF, shift
 ================ ========= ========= =========
-``scan_in``      45.8 ps   28.5 ps   22.8 ps
-``fence_*``      84.4 ps   39.0 ps   31.5 ps
-``key_*``        95.7 ps   43.4 ps   35.9 ps
-``m_axi_*``      74.7 ps   30.8 ps   23.3 ps
-``s_axil_*``     73.4 ps   33.5 ps   33.5 ps
+``scan_in``      33.6 ps   21.8 ps   20.3 ps
+``fence_*``      81.1 ps   38.0 ps   33.8 ps
+``key_*``        79.2 ps   36.2 ps   31.9 ps
+``m_axi_*``      74.1 ps   25.7 ps   21.4 ps
+``s_axil_*``     71.2 ps   33.8 ps   33.8 ps
 ================ ========= ========= =========
 
-The top level may therefore use up to 28 ps of skew or early data into
-``scan_in`` and 30 ps into the functional inputs at FF in ``func``
-(``m_axi_rdata``; 33 ps into ``s_axil_``, 39 ps into ``fence_`` and 43 ps
-into ``key_``), and 22 ps into ``scan_in`` and 23 ps into ``m_axi_rdata``
+The top level may therefore use up to 21 ps of skew or early data into
+``scan_in`` and 25 ps into the functional inputs at FF in ``func``
+(``m_axi_rdata``; 33 ps into ``s_axil_``, 36 ps into ``key_`` and 38 ps
+into ``fence_``), and 20 ps into ``scan_in`` and 21 ps into ``m_axi_rdata``
 in ``shift``. The make signoff run of 19b2f78 had 23.1 ps on ``scan_in``
 and at least 26.7 ps on the functional inputs in ``func`` at FF; its input
 registers were clocked at the mean, and the hold margin came from data
@@ -208,14 +209,14 @@ Power
 -----
 
 - The specification allows 2% of the supply as static drop on each rail.
-  In the make signoff run of 7ccaa52 the block's own drop, fed over its
+  In the make signoff run of 5290e95 the block's own drop, fed over its
   M9 supply pins, was 0.97% on VDD and 1.09% on VSS, with each SRAM taken
   at 2.5 mW. That leaves 1.03% of VDD and 0.91% of VSS for the top level's
   grid down to the M9 pins, if the two together are held to 2%.
 - Power on the sign-off workload (the testbench's workload run, at TT,
-  0.70 V, 25 C) was 53.1 mW for one instance (clock network 8.1 mW,
-  leakage 0.84 mW; 1,058 nJ over the 19.9 us window), as the ``signoff``
-  command's power group reports it in the make signoff run of 7ccaa52. The
+  0.70 V, 25 C) was 53.05 mW for one instance (clock network 8.05 mW,
+  leakage 0.84 mW; 1,057 nJ over the 19.9 us window), as the ``signoff``
+  command's power group reports it in the make signoff run of 5290e95. The
   four instances draw about four times that while all rebuild at once.
 
 Port timing of the hand-off models
@@ -238,11 +239,10 @@ The models leave out the block's on-chip variation derates (5% each way:
 a model written with the derates set to 1.0 was the same), its clock
 uncertainty and the BUFx4 that sign-off puts at each port, so their margins
 are wider than sign-off's flat figures. At FF the models give the
-``m_axi_`` inputs +61.7 ps of hold where the flat timing gives 30.8 ps
-("Port timing" above), and at SS a least setup margin of +217.8 ps (the
-``m_axi_`` inputs) where the least flat setup slack of a port path is
-+113.3 ps (``m_axi_wready`` into ``m_axi_wlast``), both from the make
-signoff run of 7ccaa52. A top level that times the block from the
+``m_axi_`` inputs +54.8 ps of hold where the flat timing gives 25.7 ps
+("Port timing" above), and at SS a least setup margin of +207.4 ps (the
+``m_axi_`` inputs) where the flat timing's least setup slack of any path
+is +78.3 ps, both from the make signoff run of 5290e95. A top level that times the block from the
 models should apply its own derates and uncertainty to the block's arcs as
 well.
 

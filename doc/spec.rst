@@ -761,18 +761,19 @@ nodes per second at 0.85 GHz 33.7 M                  67 M
 cells at synthesis           45,658                  63,521
 flops at synthesis           9,026                   12,238
 cell area at synthesis       6,208 um2               8,726 um2
-placed cells, final          50,692                  69,161
-hold buffers, final          4,014                   5,114
-power on the workload, TT    53.1 mW                 60.0 mW
+placed cells, final          50,382                  68,519
+hold buffers, final          3,788                   4,904
+power on the workload, TT    53.05 mW                60.04 mW
 ============================ ======================= =========================
 
 The workload run of the testbench (seed 1) measured 6,464 cycles for 510
 nodes at two lanes, which is 12.7 cycles and 25.3 lane cycles per node.
-The final figures are those of release 1.0.1 for the base and of the
-derivative's closing run (runs/ "Two-lane derivative: second closing
-run");
-figures across the SRAMs are estimates.
-Synthesis is the release's, with the define as its only difference.
+The final figures are those of the closing runs of the mended RTL,
+release 1.0.2 (make signoff of 5290e95) for the base and make signoff-2lane
+of 3d7e03f for the derivative; figures across the SRAMs are estimates. The
+synthesis rows are those of the RTL freeze, from which the outline below is
+derived, with the define as the only difference. The mended RTL synthesizes
+to 45,676 and 62,671 cells in those runs.
 
 Outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1057,3 +1058,14 @@ of more skew across core_clk (86.7 ps at SS, as the branch leads), 46.8 ps
 more mean insertion at SS (27.8 ps at FF), 6.5 ps of setup at SS and a
 hold margin at FF of +2.8 ps, on the key register's path into the lane
 (make signoff of 7ccaa52, release 1.0.1).
+
+Release 1.0.2 takes two steps of the derivative's tree stage for the base
+too. Its key register's clock is delayed to the midpoint between the
+registers it copies and the lane's state at FF, and a register that the
+tree builder hangs on a trunk net moves to the nearest buffer's output. The
+base's first run of the mended RTL had left key_valid_q on a trunk net of
+the input branch, 84.6 ps before the mean at SS, and +0.6 ps of hold on the
+key register's copy into the lane. With both steps the release has 3,788
+hold buffers, port registers within 56.7 ps of the mean at SS, and +4.0 ps
+of hold at FF on the loader's message block into the lane (make signoff of
+5290e95).

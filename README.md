@@ -10,33 +10,31 @@ SRAM macros, a 512-bit AXI4 master, a fence port for the inline engine, a
 key sideload port and AXI4-Lite registers. The controller carries four
 instances, one per DDR5 channel.
 
-![Final layout of the make signoff run of 7ccaa52 (release 1.0.1): cells coloured by unit, SRAMs dark, pins red](runs/layout.png)
+![Final layout of the make signoff run of 5290e95 (release 1.0.2): cells coloured by unit, SRAMs dark, pins red](runs/layout.png)
 
-**Release 1.0.1 is commit 7ccaa52**, signed off by its `make signoff` run
-from a clean checkout, rebuilt to GDS and the hand-off views in one piece:
-SIGNOFF PASS, every group of the `signoff` command, every own check and
-the four-state simulation pass; the record and release runs on its results
-pass, with nothing open (runs/release_1_0_1.rst, runs/signoff_summary.txt).
-Commits after 7ccaa52 leave the base's layout unchanged. The RTL is frozen
-(see "RTL freeze"). The block is flat, so sign-off's timing is the flat
-timing.
+**Release 1.0.2 is commit 5290e95**, signed off by its `make signoff
+SIGNOFF_ARGS=--record` run from a clean clone beside the lock, rebuilt from
+the RTL to GDS and the hand-off views in one piece: SIGNOFF PASS with 28
+groups, and every own check and the four-state simulation pass
+(runs/rtl_mend_runs.rst). Release 1.0.2 carries the mended RTL: the fence's
+claim limit is 41 bits wide, so a region that ends at 2^40 keeps its claimed
+leaves at WAIT, and the rises of DONE, ERROR and KEY_VALID cross to the
+configuration domain as toggles, so none is lost to a command that follows
+within a cfg_clk cycle. Commits after 5290e95 leave the base's layout
+unchanged. The block is flat, so sign-off's timing is the flat timing.
 
 A two-lane derivative, `loddon_itr_2lane`, is built from the same
-repository as a second configuration. Its closing run passes every group
-but the lock, which waits for the renewal of the locked bench, and it is
-not released (see "Two-lane derivative"). The base builds as released: its
-rebuild after the derivative's last flow change gives the same stage
-databases and final netlist as release 1.0.1 (runs/make_signoff_4eeec94.rst). The testbench has
-changed since the release (the watchdog at two lanes and the four-state
-check), so the lock group fails in a checkout beside the lock until the
-locked bench is renewed (see "Two-lane derivative").
+repository as a second configuration. Its closing run on the mended RTL
+passes sign-off too (SIGNOFF PASS, 28 groups); it is not released (see
+"Two-lane derivative").
 
 ## Releases
 
-| release | commit | what changed in the layout | make signoff run | setup, SS | hold, FF | placed cells | hold buffers | power |
+| release | commit | what changed in the layout | make signoff run | setup, SS | hold, FF | placed cells | hold buffers | power | reported | 53.05 mW on the workload at TT |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 7f9aa5e | first release | 7f9aa5e (runs/release_1_0.rst) | +90.4 ps | +10.2 ps | 51,413 | 4,913 | 52.8 mW |
 | 1.0.1 | 7ccaa52 | supply stacks on the M3 and M4 tracks (df84d62); placement density 0.50, read side at its placed height (19b2f78); core_clk entry buffer, input port registers on a clock branch ahead of the mean, held tree mirrored from the state tree, cfg_clk balanced at FF (7ccaa52) | 7ccaa52 (runs/release_1_0_1.rst) | +113.3 ps | +2.8 ps | 50,692 | 4,014 | 53.1 mW |
+| 1.0.2 | 5290e95 | RTL mended (claim limit at 41 bits, event toggles; 5661d86, 3d7e03f) and laid out again; key register clocked at the midpoint of its sources and the lanes' state, registers moved off the tree's trunk nets (5290e95) | 5290e95 (runs/rtl_mend_runs.rst) | +78.3 ps | +4.0 ps | 50,382 | 3,788 | 53.05 mW |
 
 Hold buffers are every cell of the flow's hold repair in the final
 database, from the tree stage and from global route
@@ -47,29 +45,29 @@ buffers, 53.2 mW (runs/make_signoff_7910b68.rst).
 
 ## Targets and results
 
-Every figure comes from the `make signoff` run of 7ccaa52, release 1.0.1
-(runs/release_1_0_1.rst), and its own checks (`make checks`).
+Every figure comes from the `make signoff` run of 5290e95, release 1.0.2
+(runs/rtl_mend_runs.rst), and its own checks (`make checks`).
 
 | item | target | measured |
 |---|---|---|
-| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +113.3 ps at SS (m_axi_wready into m_axi_wlast, an input port path), +247.4 at TT, +320.6 at FF |
-| hold | 8 ps uncertainty, no violation, every corner and mode | +2.8 ps at FF (key_q into the lane's state), +31.6 at SS |
-| input port hold | at least 10 ps at SS and FF in both modes, left to the top level | at least 22.8 ps (scan_in[15], FF, shift), 23.3 ps on the functional inputs (m_axi_rdata[276], FF, shift); 28.5 and 30.8 ps in func at FF |
-| round loop, state to state | one round per clock, no exception | +433.6 ps at SS, no exception |
-| cfg_clk | core_clk / 2, mean arrival within 30 ps of core_clk's | +4.7 ps at SS, -4.4 ps at FF (`make checks`) |
-| port registers | within 5% of the period (58.8 ps) of the mean arrival | at most 42.3 ps (input port registers, ahead of the mean by 30.3 ps on average at SS and 17.4 at FF); output port registers at the mean; clock skew 86.7 ps |
+| core_clk setup | 1,176 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +78.3 ps at SS (core reset synchronizer into the claim window's deadline registers), +238.7 at TT, +314.0 at FF (m_axi_wready into m_axi_wlast) |
+| hold | 8 ps uncertainty, no violation, every corner and mode | +4.0 ps at FF (the loader's message block into lane 0's state), +24.7 at SS, +12.5 at TT |
+| input port hold | at least 10 ps at SS and FF in both modes, left to the top level | at least 20.3 ps (scan_in[15], FF, shift), 21.4 ps on the functional inputs (m_axi_rdata[509], FF, shift); 21.8 and 25.7 ps in func at FF |
+| round loop, state to state | one round per clock, no exception | +472.5 ps at SS, no exception |
+| cfg_clk | core_clk / 2, mean arrival within 30 ps of core_clk's | 13.9 ps behind at SS, 2.0 ps at FF (`make checks`) |
+| port registers | within 5% of the period (58.8 ps) of the mean arrival | at most 56.7 ps (hash_key[31], an input port register; input port registers ahead of the mean by 45.0 ps on average at SS and 24.6 at FF); output port registers 8.9 ps behind it at SS; clock skew 146.6 ps at SS |
 | throughput | at most 26 lane cycles per node | 25.2 (12,908 cycles for 512 nodes, 1 lane): 33.7 M nodes/s at 0.85 GHz |
-| cells | about 50,000 placed; at most 100,000 | 50,692 placed after the trees and repair, 4,014 of them hold buffers; 45,652 synthesized |
-| outline | 1.2:1, 45% utilization, width 0.192 n + 0.032 um | 197.792 x 164.700 um (n = 1030), 44.1% at synthesis, 48.8% final |
-| reserved M7 tracks | empty, in the layout and the LEF abstract | 4,767 M7 shapes in the layout and 4,767 in the abstract, 0 on or beside a reserved track |
-| routing | M1 to M7, no overflow, no violation | 0 overflow; router violations 16,726, 2,212, 1,662, 169, 50, 9, 0, falling on every pass, in 29.5 minutes (31.5 for the stage); 0 DRC; nothing above M7 |
-| slew | 320 ps | met in every corner and mode |
-| SLVT share | at most 35% of cells; flops and clock network LVT | 1 of 50,692 cells SLVT (a slew repair buffer), 0.00%; flops and clock network LVT |
+| cells | about 50,000 placed; at most 100,000 | 50,382 placed after the trees and repair, 3,788 of them hold buffers; 45,676 synthesized |
+| outline | 1.2:1, 45% utilization, width 0.192 n + 0.032 um | 197.792 x 164.700 um (n = 1030), 48.4% final |
+| reserved M7 tracks | empty, in the layout and the LEF abstract | 4,764 M7 shapes in the layout and 4,764 in the abstract, 0 on or beside a reserved track |
+| routing | M1 to M7, no overflow, no violation | 0 overflow; router violations 16,909, 2,428, 1,519, 130, 36, 11, 5, 0 in 8 passes, 31 min of routing; 0 DRC; nothing above M7 |
+| slew | 320 ps | met in every corner and mode (worst 290.0 ps at SS); clock pins at most 41.4 ps at TT (limit 60) |
+| SLVT share | at most 35% of cells; flops and clock network LVT | 0 of 50,382 cells SLVT; flops and clock network LVT |
 | static IR drop | 2% per rail | 0.97% VDD, 1.09% VSS |
 | power | reported | 53.1 mW on the workload at TT |
-| scan | 16 chains, flushed on the final netlist | 16 chains of 563 to 564 flops, 0 mismatches |
+| scan | 16 chains, flushed on the final netlist | 16 chains of 564 to 565 flops (9,031), 0 mismatches |
 | key material | none after KEY_CLEAR or a core reset | 0 of 3,712 lane, held-copy and key bits set, on the final netlist |
-| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS in the make signoff run (28 groups, record included); record run 28 groups and release run 29 groups on its results, nothing open |
+| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS in the make signoff run (28 groups; its figures written as the record); release run on its results: RELEASE_RESULT |
 
 Every figure that crosses an SRAM is an estimate: the SRAM models have
 typical timing only (the constraints derate them by 10% each way).
@@ -94,8 +92,8 @@ the planned 50,000 once the clock tree and hold buffers are in:
 | 3 | 80,658 | not placed | first synthesis |
 
 Two lanes would halve the cycles per node but add about 24,000 cells
-(the specification, "Units"). The make signoff run of 7ccaa52 has 45,652
-cells after synthesis and 50,692 placed.
+(the specification, "Units"). The make signoff run of 5290e95 has 45,676
+cells after synthesis and 50,382 placed.
 
 ## Two-lane derivative
 
@@ -105,56 +103,51 @@ cells after synthesis and 50,692 placed.
 configuration (signoff/loddon_itr_2lane.toml) judges flow variant `2lane`
 against its locked limits and shares the rest with the base
 (signoff/loddon_itr_common.toml). `make signoff-2lane` rebuilds it to GDS
-and views and runs `signoff` and the own checks on it. Its closing run,
-close4, is `make signoff-2lane SIGNOFF_ARGS=--record` of 8924e92 from a
-clean clone beside the lock (runs/2lane_closing_run2.rst): SIGNOFF FAIL
-with 27 groups passing and only the lock failing (tb/ awaits the renewal
-of the locked bench). Every own check and the four-state simulation at two
-lanes pass, and its record row is in runs/signoff.csv. It is not
-released. close4's flow equals that of close3 (4eeec94), whose figures
-the table gives; close3 failed the clocks group only on the two pending
-rows that its own fix had emptied, which 8924e92 removes. The first
-closing run (3cc9ad9, runs/2lane_closing_run.rst) failed one register's
-clock; the closure's diagnoses, the trials and the earlier passes are in
+and views and runs `signoff` and the own checks on it. Its closing run on
+the mended RTL is `make signoff-2lane SIGNOFF_ARGS=--record` of 3d7e03f
+from a clean clone beside the lock (runs/rtl_mend_runs.rst): SIGNOFF PASS
+with 28 groups, every own check and the four-state simulation at two lanes
+pass, and its record row is in runs/signoff.csv. The next commit, 5290e95,
+moves the derivative's TRUNK_REGISTERS and KEY_CLOCK_MIDPOINT settings to
+the part of flow/config.mk that both configurations share, with the same
+values; a rebuild of the derivative from 5290e95 or later reruns every
+stage with the same settings, and has not been run. The derivative is not
+released. The closure's diagnoses, the trials and the earlier passes are in
+runs/2lane_closing_run.rst, runs/2lane_closing_run2.rst,
 runs/2lane_closure.rst, runs/2lane_first_pass.rst and
 runs/2lane_placement.rst.
 
-![Final layout of the derivative's closing run (close3, 4eeec94; close4 the same): cells coloured by unit, SRAMs dark, pins red](runs/layout_2lane.png)
+![Final layout of the derivative's closing run (make signoff-2lane of 3d7e03f): cells coloured by unit, SRAMs dark, pins red](runs/layout_2lane.png)
 
-| figure | value | run |
-|---|---|---|
-| outline | 212.576 x 177.120 um (n = 1107), 37,651.46 um2, the locked goal; 45.0% at synthesis, 50.2% final | close3, sign-off |
-| cells | 63,515 synthesized; 69,161 placed after the trees and repair, 5,114 of them hold buffers (scan links 1,311, input ports 1,479, lanes 769, SRAM inputs 817, cfg and core copies 479, other 259) | close3, make checks |
-| setup | +103.3 ps at SS (u_axi.wr_error into u_job_ctrl.group_q[20]), +245.7 at TT and +322.9 at FF (m_axi_wready into m_axi_wlast) | close3, sign-off |
-| hold | +6.8 ps at FF (key_q[197] into hash_key[185], a scan link), +13.0 at SS, +11.1 at TT | close3, sign-off |
-| round loops | +511.5 ps (lane 0) and +509.4 ps (lane 1) at SS, no exception | close3, make checks |
-| throughput | 12.675 cycles per node (6,464 cycles for 510 nodes), 25.35 lane cycles per node, 67 M nodes/s | sign-off bench |
-| power, static drop | 59.97 mW on the workload at TT; 1.11% VDD, 1.19% VSS | close3, sign-off |
-| slew | worst 286.7 ps at SS, 272.2 at TT, 274.3 at FF (limit 320); clock pins at most 48.6 ps at TT (limit 60) | close3, sign-off |
-| clock | core_clk mean 299.5 ps at SS and 182.4 at FF (305.4 and 185.9 in the first closing run); port registers within 48.9 ps of the mean at SS (limit 58.8); cfg_clk 23.0 ps behind core_clk at SS and 7.1 at FF (limit 30) | close3, sign-off and own timer |
-| fence port | setup +412.0 ps in, +281.8 out at SS; hold +54.2 in, +43.3 out at FF, with the tracker at the west edge | close3, own timer on sign-off's SPEF |
-| routing | 0 overflow; router violations 20,656, 2,551, 1,331, 94, 10, 4, 4, 0 in 38.3 min (28.4 GB); 0 DRC | close3 |
-| own checks | all pass: reserved tracks, round loops, clocks, Vt, scan shift through 16 chains of 764 or 765 flops, key material in both lanes and both held copies, port hold, port arrivals, hold groups, floorplan; four-state check at LANES = 2 | close3 |
-| function | bench 16 runs, coverage lines 100% and branches 99.54%, mutants 86.7% of 30 and 95.0% of 20 in control, gate simulation of 12 runs on both netlists | close3, sign-off |
+Every figure is from that run (sign-off and `make checks`).
+
+| figure | value |
+|---|---|
+| outline | 212.576 x 177.120 um (n = 1107), 37,651.46 um2, the locked goal; 49.8% final |
+| cells | 62,671 synthesized; 68,519 placed after the trees and repair, 4,904 of them hold buffers (scan links 1,347, input ports 1,493, lanes 782 = 382 + 400, SRAM inputs 301, cfg and core copies 757, other 224) |
+| setup | +73.1 ps at SS (u_axi.rd_error into u_loader.leaf_addr_q[39]), +232.3 at TT and +312.0 at FF (m_axi_wready into m_axi_wlast) |
+| hold | +6.0 ps at FF (ROOT into the AXI4-Lite read data, root[14] into s_axil_rdata[14]), +14.8 at SS, +11.6 at TT |
+| round loops | +487.5 ps (lane 0) and +492.1 ps (lane 1) at SS, no exception |
+| throughput | 12.675 cycles per node (6,464 cycles for 510 nodes), 25.35 lane cycles per node, 67 M nodes/s |
+| power, static drop | 60.04 mW on the workload at TT; 1.00% VDD, 1.11% VSS |
+| slew | worst 259.9 ps at SS, 253.5 at TT, 259.1 at FF (limit 320); clock pins at most 43.9 ps at TT (limit 60) |
+| clock | core_clk mean 343.3 ps at SS and 204.1 at FF; port registers within 57.4 ps of the mean at SS (limit 58.8); cfg_clk 6.7 ps behind core_clk at SS and 2.2 at FF (limit 30) |
+| routing | 0 overflow; router violations 21,245, 2,655, 1,362, 92, 12, 3, 3, 0 in 8 passes, 35.7 min (29.3 GB); 0 DRC |
+| own checks | all pass: reserved tracks, round loops, clocks, Vt, scan shift through 16 chains of 765 or 766 flops, key material in both lanes and both held copies, port hold, port arrivals, hold groups, floorplan; four-state check at LANES = 2 |
+| function | bench 16 items, coverage lines 100% and branches 99.54%, mutants 28 of 30 and 19 of 20 in control, gate simulation of 12 runs on both netlists |
 
 Open, with reasons:
 
-- Clocks: closed in close3. The first closing run's key_valid_q, which
-  the tree builder had hung on a trunk net of the input branch (62.4 ps
-  before the mean at SS, 103.3 ps of clock slew at TT), moves to the
-  nearest buffer's output after the tree (TRUNK_REGISTERS), and cfg_clk's
-  balance ends with a finer step (CFG_CLK_FINE_BALANCE).
-- Hold at FF stays thin: +6.8 ps on a scan link from the key register
-  into hash_key. The key register's place is set at FF only.
-- Lane 1's clock trees run 20.6 ps before lane 0's at SS (12.4 at FF):
-  with key_valid_q on a leaf, the trim of the tree's padding took one more
-  buffer from each lane and put lane 0's last back
-  (runs/2lane_closing_run2.rst, "Clock skew by group").
-- Level bank 1's SRAM clock comes through a long wire: in the first
-  closing run it arrived 20 ps after the main tree's mean at FF with
-  169.3 ps of slew at its pin at SS, and in close3 that pin sees 153.2 ps
-  at SS (own clock report), under no limit. The SRAM inputs take about 200
-  more hold buffers than in pass2 (817 in close3).
+- Port registers lie within 1.4 ps of their limit at SS (57.4 ps, hash_key
+  on the input branch, limit 58.8), and setup at SS fell from +103.3 to
+  +73.1 ps with the new synthesis.
+- Hold at FF stays thin: +6.0 ps, on ROOT's copy into the AXI4-Lite read
+  data across the domains.
+- The core_clk mean arrival rose to 343.3 ps at SS (299.5 in the earlier
+  closing run); the cause was not traced.
+- The fence port's own timing on sign-off's SPEF (setup +412.0 ps in and
+  +281.8 out at SS in the earlier closing run) was not measured on this
+  run; sign-off's port budgets are met in both modes.
 - The router's first pass grows to 25 GB whatever the thread count (16.7
   GB at four threads and 17.5 GB at eight, at 20% of the pass), so the
   two configurations' detailed routes cannot run side by side on this
@@ -168,7 +161,8 @@ Open, with reasons:
   SS, TT and FF, layout (placement, routing, grid, power, static drop), DRC
   and LVS as the `signoff` command runs them, and the goals of the locked
   limits. The DRC deck ran on the die's windows of its default draw and of
-  four more seeds (runs/release_1_0_1.rst, "DRC beyond one draw").
+  four more seeds for release 1.0.1 (runs/release_1_0_1.rst, "DRC beyond
+  one draw"); for release 1.0.2 it ran on its default draw only.
 - Hand-off set (`make views`, build/views): GDS, LEF abstract, netlist,
   SPEF, timing models at SS, TT and FF, the SDC of each mode with the port
   budgets, the reserved-track, round-loop and port-model reports, and a
@@ -176,20 +170,24 @@ Open, with reasons:
   runs/reserved_tracks.txt and runs/round_loop.txt; integration notes in
   doc/integration.rst.
 - Open, with reasons:
-  - Hold at FF is +2.8 ps, on a path from the key register into the lane's
-    state: the key gate rides on the input port branch, which leads the
-    mean, so the key register launches early. Hold is met at every corner,
-    with little to spare there.
-  - The hold buffers that remain serve the input ports (1,225, since each
+  - Hold at FF is +4.0 ps, on the loader's message block into lane 0's
+    state. Hold is met at every corner, with little to spare there.
+  - Port registers lie within 2.1 ps of their limit at SS (56.7 ps,
+    hash_key[31] on the input branch, limit 58.8), and setup at SS is
+    +78.3 ps, 35 ps less than in release 1.0.1, with the new synthesis.
+  - The hold buffers that remain serve the input ports (1,194, since each
     input path keeps the flow's 20 ps allowance and 15 ps margin), the
-    staging SRAMs and the key register behind the port registers (607 and
-    496 with the other paths), the cfg_clk to core_clk copies (520, from
-    the 28 ps of crossing uncertainty rather than from the trees), the scan
-    links (751) and the two lane copies (415, from the derates on the two
-    clock gates' own trees).
-  - The height-6 zeroing job that catches mutant 12 runs as an extra bench,
-    which does not count at a release: the release's mutant figure is 26 of
-    30 (the bar is 26).
+    SRAM inputs (529), the cfg_clk to core_clk copies (548, from the 28 ps
+    of crossing uncertainty rather than from the trees), the scan links
+    (766), the lane copies (404) and other paths (347).
+  - The height-6 zeroing job that catches mutant 11 (the loader's parent
+    index cleared every cycle) runs as an extra bench, which does not count
+    at a release: the release's mutant figure is 26 of 30 (the bar is 26).
+  - The testbench cannot show a lost KEY_DONE at the ports: with cfg_clk at
+    exactly half core_clk, KEY_VALID was never high for a single core cycle
+    in the KEY_LOAD sweep, which passes on the RTL before the mend as well.
+  - The testbench checks the stop latency against 8 core cycles from a
+    command's B response, where the interface note allows 4.
   - The SRAM models have typical timing only; figures across them are
     estimates.
   - The timing models describe `func` only; scan shift is timed at the top
@@ -199,7 +197,7 @@ Open, with reasons:
     (doc/integration.rst, "Port timing of the hand-off models").
   - The ECO stage only swaps cells of the same footprint.
   - The bands above the left channel and the middle gap still hold
-    57.5% and 42.1% cell area after global placement against 29.0% for the
+    57.0% and 42.9% cell area after global placement against 29.0% for the
     core (runs/mouth_density.txt); the router does not stall there.
 
 ## RTL freeze
@@ -210,6 +208,9 @@ The RTL is frozen with LANES = 1. The outline for the frozen RTL is
 so the die is the narrowest of that form that does, at 44.1%
 (the specification, "RTL freeze"). From here on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+Since the freeze the RTL changed once, for the claim limit's wrap at 2^40
+and the lost event rises, which the tests of e527c09 and 55278f4 show
+(5661d86, 3d7e03f).
 
 The derivative's RTL is the same RTL, frozen with it, at LANES = 2 (the
 define ITR_LANES of designs/loddon_itr_2lane.json, read by the top's
