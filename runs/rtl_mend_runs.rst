@@ -105,8 +105,13 @@ had ended, so the two never ran together.
   was not run.
 
 Both wrote their figures to runs/signoff.csv (the record group is then
-N/A). ``signoff run --release`` on each run's results is given in the
-release record below.
+N/A). ``signoff run --release`` on each run's results, with the record
+then compared, gave::
+
+    SIGNOFF PASS loddon_itr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS loddon_itr_2lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The DRC deck ran on each die's default draw only.
 
 =============================== ================================= =================================
 figure                          base, 5290e95 (before: 7ccaa52)   derivative, 3d7e03f (before: close3)

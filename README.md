@@ -15,7 +15,8 @@ instances, one per DDR5 channel.
 **Release 1.0.2 is commit 5290e95**, signed off by its `make signoff
 SIGNOFF_ARGS=--record` run from a clean clone beside the lock, rebuilt from
 the RTL to GDS and the hand-off views in one piece: SIGNOFF PASS with 28
-groups, and every own check and the four-state simulation pass
+groups, every own check and the four-state simulation pass, and
+`signoff run --release` on its results passes with nothing open
 (runs/rtl_mend_runs.rst). Release 1.0.2 carries the mended RTL: the fence's
 claim limit is 41 bits wide, so a region that ends at 2^40 keeps its claimed
 leaves at WAIT, and the rises of DONE, ERROR and KEY_VALID cross to the
@@ -25,7 +26,8 @@ unchanged. The block is flat, so sign-off's timing is the flat timing.
 
 A two-lane derivative, `loddon_itr_2lane`, is built from the same
 repository as a second configuration. Its closing run on the mended RTL
-passes sign-off too (SIGNOFF PASS, 28 groups); it is not released (see
+passes sign-off and the release bars too (SIGNOFF PASS); it carries no
+release number (see
 "Two-lane derivative").
 
 ## Releases
@@ -67,7 +69,7 @@ Every figure comes from the `make signoff` run of 5290e95, release 1.0.2
 | power | reported | 53.1 mW on the workload at TT |
 | scan | 16 chains, flushed on the final netlist | 16 chains of 564 to 565 flops (9,031), 0 mismatches |
 | key material | none after KEY_CLEAR or a core reset | 0 of 3,712 lane, held-copy and key bits set, on the final netlist |
-| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS in the make signoff run (28 groups; its figures written as the record); release run on its results: RELEASE_RESULT |
+| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS in the make signoff run (28 groups; its figures written as the record); `signoff run --release` on its results SIGNOFF PASS (29 groups, record compared), nothing open |
 
 Every figure that crosses an SRAM is an estimate: the SRAM models have
 typical timing only (the constraints derate them by 10% each way).
@@ -107,7 +109,8 @@ and views and runs `signoff` and the own checks on it. Its closing run on
 the mended RTL is `make signoff-2lane SIGNOFF_ARGS=--record` of 3d7e03f
 from a clean clone beside the lock (runs/rtl_mend_runs.rst): SIGNOFF PASS
 with 28 groups, every own check and the four-state simulation at two lanes
-pass, and its record row is in runs/signoff.csv. The next commit, 5290e95,
+pass, `signoff run --release` on its results passes (29 groups, nothing
+open), and its record row is in runs/signoff.csv. The next commit, 5290e95,
 moves the derivative's TRUNK_REGISTERS and KEY_CLOCK_MIDPOINT settings to
 the part of flow/config.mk that both configurations share, with the same
 values; a rebuild of the derivative from 5290e95 or later reruns every
