@@ -32,7 +32,7 @@ release number (see
 
 ## Releases
 
-| release | commit | what changed in the layout | make signoff run | setup, SS | hold, FF | placed cells | hold buffers | power | reported | 53.05 mW on the workload at TT |
+| release | commit | what changed in the layout | make signoff run | setup, SS | hold, FF | placed cells | hold buffers | power |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 7f9aa5e | first release | 7f9aa5e (runs/release_1_0.rst) | +90.4 ps | +10.2 ps | 51,413 | 4,913 | 52.8 mW |
 | 1.0.1 | 7ccaa52 | supply stacks on the M3 and M4 tracks (df84d62); placement density 0.50, read side at its placed height (19b2f78); core_clk entry buffer, input port registers on a clock branch ahead of the mean, held tree mirrored from the state tree, cfg_clk balanced at FF (7ccaa52) | 7ccaa52 (runs/release_1_0_1.rst) | +113.3 ps | +2.8 ps | 50,692 | 4,014 | 53.1 mW |
@@ -66,7 +66,7 @@ Every figure comes from the `make signoff` run of 5290e95, release 1.0.2
 | slew | 320 ps | met in every corner and mode (worst 290.0 ps at SS); clock pins at most 41.4 ps at TT (limit 60) |
 | SLVT share | at most 35% of cells; flops and clock network LVT | 0 of 50,382 cells SLVT; flops and clock network LVT |
 | static IR drop | 2% per rail | 0.97% VDD, 1.09% VSS |
-| power | reported | 53.1 mW on the workload at TT |
+| power | reported | 53.05 mW on the workload at TT |
 | scan | 16 chains, flushed on the final netlist | 16 chains of 564 to 565 flops (9,031), 0 mismatches |
 | key material | none after KEY_CLEAR or a core reset | 0 of 3,712 lane, held-copy and key bits set, on the final netlist |
 | sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS in the make signoff run (28 groups; its figures written as the record); `signoff run --release` on its results SIGNOFF PASS (29 groups, record compared), nothing open |
