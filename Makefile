@@ -11,7 +11,7 @@ DESIGN := $(if $(VARIANT_SUFFIX),designs/loddon_itr$(VARIANT_SUFFIX).json,design
 LANES := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1])).get("defines", {}).get("ITR_LANES", 1))' $(DESIGN))
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test model model-test bench early check-floorplan signoff signoff-2lane views xcheck clean excerpts excerpts-bad
+.PHONY: all ci test model model-test bench early check-floorplan signoff signoff-2lane views xcheck scan-out clean excerpts excerpts-bad
 
 all: place
 
@@ -43,6 +43,12 @@ early:
 xcheck:
 	LANES=$(LANES) tb/run_xcheck.sh
 
+# The RTL drives scan_out low: a four-state check at this configuration's lane
+# count, then the same check on the RTL without that assignment, which must fail.
+scan-out:
+	LANES=$(LANES) tests/scan/run_scan_out_rtl.sh
+	LANES=$(LANES) tests/scan/run_scan_out_rtl.sh --bad
+
 # SIGN-OFF
 # Rebuilds the layout from the RTL and the hand-off views, then runs the
 # sign-off command and the project's own checks. Every one runs, and the
@@ -54,7 +60,7 @@ SIGNOFF_FAILED := build/signoff$(VARIANT_SUFFIX).failed
 signoff: views
 	rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || echo "$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)" >>$(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k checks xcheck || echo "make -k checks xcheck" >>$(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k checks xcheck scan-out || echo "make -k checks xcheck scan-out" >>$(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-2lane:

@@ -264,7 +264,9 @@ scan_out       out   16     chain outputs
 ``scan_en`` and ``scan_mode`` must be low in functional use. scan_mode must
 rise only after a core reset, so that no key material is left in any lane or
 held state when the chains are shifted out. Chains are stitched after
-placement. In the RTL ``scan_out`` is driven low.
+placement. In the RTL ``scan_out`` is driven low (``make scan-out`` checks
+it). In the hand-off netlist each bit is driven from the last flop of its
+chain, in functional use too, so it carries no meaning outside shift mode.
 
 Registers
 ---------

@@ -570,7 +570,12 @@ changes clock and one latch is needed. The SRAMs are not in the chains.
 
 The RTL drives ``scan_out`` low. Chains are inserted after synthesis, so
 equivalence with the RTL is checked in functional mode with scan_en low. A
-shift simulation through every chain checks the stitching.
+shift simulation through every chain checks the stitching. The stitched
+netlist drives each ``scan_out`` bit from the last flop of its chain, so no
+output of the netlist shows whether the RTL drives it low; a four-state
+simulation of the RTL (``make scan-out``) checks that every bit is low from
+time zero, in reset, in functional use and with scan_en and scan_mode high,
+and fails on a copy of the RTL without that assignment.
 
 Floorplan
 ---------

@@ -40,6 +40,8 @@ step bench signoff run signoff/loddon_itr.toml --only lock,design,bench,coverage
 step bench_2lane signoff run signoff/loddon_itr_2lane.toml --only lock,design,bench -j 2 --out build/signoff/ci_bench_2lane
 step xcheck make xcheck
 step xcheck_2lane make xcheck VARIANT=2lane
+step scan_out make scan-out
+step scan_out_2lane make scan-out VARIANT=2lane
 
 wait $base_flow $derivative_flow
 cat build/ci/flow.out build/ci/flow_2lane.out
@@ -47,4 +49,4 @@ cat build/ci/flow.out build/ci/flow_2lane.out
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
-test "$failed" -eq 0 && test "$passed" -eq 11
+test "$failed" -eq 0 && test "$passed" -eq 13

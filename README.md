@@ -235,7 +235,7 @@ Python 3 with pytest and pycryptodome (tests/requirements.txt), and rumur
 | command | what it does |
 |---|---|
 | `.ci/run` | installs the packages and runs the test command below |
-| `make ci` | test command: reference model tests; sign-off's lock, design, bench, coverage and mutants groups on the base and its lock, design and bench groups on the derivative; the four-state check at one and two lanes; and for both configurations side by side the flow through placement, the early sign-off run on the placed database (`signoff run --early`) and the floorplan and scan checks. It ends with `N passed, N failed` and fails unless all 11 steps pass (scripts/ci.sh) |
+| `make ci` | test command: reference model tests; sign-off's lock, design, bench, coverage and mutants groups on the base and its lock, design and bench groups on the derivative; the four-state check at one and two lanes; the scan-output check at one and two lanes (`make scan-out`); and for both configurations side by side the flow through placement, the early sign-off run on the placed database (`signoff run --early`) and the floorplan and scan checks. It ends with `N passed, N failed` and fails unless all 13 steps pass (scripts/ci.sh) |
 | `make model` | Murphi fence models with their fault variants (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in build/flow (the ECO stage runs before fill); a stage reruns only when the content of what it reads changed (flow/stamp.py) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty at SS, TT and FF (each in its own session), netlist, SPEF, the SDC of each mode, the reserved-track, round-loop and port-model reports, and MANIFEST.txt naming the run and commit |
@@ -244,6 +244,7 @@ Python 3 with pytest and pycryptodome (tests/requirements.txt), and rumur
 | `make ... VARIANT=2lane` | any flow, view, check or excerpt target on the derivative |
 | `make checks` | own checks on the final database: reserved tracks (layout and LEF), round-loop slack, clock arrivals and slew, Vt share, scan shift, key material after KEY_CLEAR and core reset, input port hold slack, hold buffers by the paths they serve, port registers' clock arrival against the mean (with and without port drivers), utilization and floorplan |
 | `make check-bad-inputs` | feeds each own check an input that it must reject |
+| `make scan-out` | four-state simulation of the RTL with Icarus: every `scan_out` bit is low from time zero, in reset, in functional use and with scan_en and scan_mode high; then the same check on a copy of the RTL without the assignment of `scan_out`, which must fail (tests/scan/run_scan_out_rtl.sh). The stitched netlist drives `scan_out` from the last flop of each chain, so the check runs on the RTL only; `make signoff` runs it with the own checks |
 | `make bench` | `signoff run signoff/loddon_itr.toml --only lock,design,bench` (with VARIANT=2lane, the derivative's configuration) |
 | `tb/run_reset_starts.sh` | the resets and crossing runs from three random starts and from all ones, and the failing inputs of the bench's newer checks |
 | `make excerpts` | worst setup path of each path group at SS and hold path at FF in both modes, and the global-route congestion picture, from the final database, in build/excerpts |
@@ -259,7 +260,7 @@ Make `build/` a link to a folder outside the checkout if the disk is small.
 | sim/ | simulation models of the two SRAM macros and the clock-gate cell |
 | tb/ | top-level testbench, the four-state check, and the list of open items (tb/pending) |
 | model/ | Python reference model and the Murphi fence models |
-| tests/ | model tests, unit benches, generated cases, scan shift bench |
+| tests/ | model tests, unit benches, generated cases, scan shift bench, scan-output check of the RTL |
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | ORFS configuration and Tcl and Python hooks by stage |
 | scripts/ | CI driver and the project's own checks |
